@@ -1,0 +1,152 @@
+=======================
+Segura-TQ design review
+=======================
+
+Before design work started, the plan was reviewed by reviewers who had no
+part in it and were given only the requirements and the plan. They worked
+concrete cases through it step by step (ordinary operation, limits and mode
+changes, timing and power budgets) and recomputed its figures. Only faults
+that could be shown with a failing case were recorded. The plan was then
+fixed, and the fixed plan was reviewed a second time in the same way, which
+found S1 and S2. The testbench runs named below are those of the top-level
+testbench, and every one of them compares each result bit for bit with the
+reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The residual half was credited after the forward engine's last read.
+       With back-to-back 32x32 units the next unit overwrites the half by
+       about cycle 18,700, while the cost unit reads it for the SSE until
+       26,624.
+     - high
+     - The half is freed only after the unit's last candidate has been
+       costed (made later still by S1).
+     - ``workload`` run, with the sender answering each credit at once
+   * - R2
+     - On a 4-point first pass (4x16 forward) pass 2 reads the transpose pair
+       at cycle 34, while the last pass-1 write of that word lands at 36.
+     - medium
+     - Pass control holds pass 2's first read until the write pipeline is
+       empty, about six cycles, and the cycle counts include it.
+     - ``strips`` run (16x16 quarter-width forward, quarter-height inverse);
+       the engine assertion on pass-2 reads
+   * - R3
+     - Three candidates' rates are live at once (cycles 13,312 to 16,384 of
+       a 32x32 unit), and the next unit starts while this one still needs
+       its QP and lambda. One rate register gives J0 = D0 + lambda*R1, and
+       one header copy dequantizes with the next unit's QP.
+     - medium
+     - A unit context per residual half, every candidate tagged with its
+       half, and the rate summed in the cost unit during the inverse pass.
+     - ``context`` run (back-to-back units with different QP, lambda and
+       size); ``registers`` and ``ties`` runs
+   * - R4
+     - Level words are stored by column, but the stream is raster, so one
+       read per beat sends the levels transposed.
+     - low
+     - The result unit reads four level words per beat, about 1,290 cycles
+       per 32x32 packet, which the schedule allows.
+     - every run, each result beat checked
+   * - R5
+     - At 12 multiply-accumulators, groups of three outputs do not divide 4,
+       8, 16 or 32, and a 16x16 unit takes 2,560 cycles against a scaled goal
+       of 2,380. At 16 the 4-point passes are bound by the quantizer lanes
+       and the regfile write port.
+     - medium
+     - Only 4, 8 and 16 are allowed. The next unit's whole-block forward pass
+       overlaps the last inverse pass (interval 2W + S). Figures at 16 are
+       measured, not scaled.
+     - ``workload`` run, which prints ``unit32_cycles``, ``unit16_cycles``
+       and ``macs_per_engine``; the throughput goals at sign-off
+   * - R6
+     - With the result unit's clock gate closed at power-up its flops never
+       see the reset, so ``result_valid`` is X in a four-state run and 1 in a
+       gate simulation started from all ones.
+     - high
+     - Each clock gate opens while its domain's reset is asserted.
+     - the four-state reset simulation; the gate simulation from all ones
+   * - R7
+     - An AHB access in the first cycle after a fabric reset completes OKAY
+       and is lost, because a synchronized release keeps the bridge in reset
+       two more edges.
+     - medium
+     - ``ahb_hresetn`` is used directly as the fabric side's synchronous
+       reset.
+     - ``fabric_reset`` run (a write, then a read, in the first cycle after
+       the reset)
+   * - R8
+     - A core reset alone breaks the handshake. The reset clears read data
+       before the fabric samples it, so a read returns 0 with OKAY. After a
+       short reset the core performs a write that was answered with ERROR.
+     - medium
+     - Held crossing fields have no reset. The core reset is stretched to at
+       least 16 cycles and crosses to the bridge, which answers ERROR and
+       drops its request.
+     - ``core_reset`` run (reset during a read and during a write, then an
+       access in the first cycle after it)
+   * - R9
+     - A 16x16 unit sent without its last beat absorbs the next header as its
+       65th beat, one half is never freed, and the sender keeps one credit
+       for two free halves. A second such unit hangs the lane.
+     - medium
+     - A unit ends at its count or an earlier last. Missing or early last and
+       unsupported headers are malformed, dropped and counted.
+     - ``malformed`` and ``lanes`` runs (bad units interleaved with good ones
+       for this lane and others, credits counted throughout)
+   * - R10
+     - With one unit in half 0 and one credit held, a disable and enable
+       returns two more credits, and the third unit finds no free half.
+     - medium
+     - A credited bit per half, and credits only for free halves whose bit is
+       clear. A unit that finds no half is dropped and counted.
+     - ``enable`` run
+   * - R11
+     - The Liberty views carry the clock port's driving cell, about 25 ps on
+       every arc, so port slacks differ from extracted timing by more than
+       10 ps, and an abutment check on the views would see FF hold 23 ps
+       better than it is.
+     - medium
+     - The views are written one corner per session from an SDC without
+       ``set_driving_cell`` on ``core_clk``.
+     - the Liberty-against-extracted script at SS, TT and FF; the abutment
+       check on the routed netlist and SPEF
+   * - R12
+     - IR judged at TT understates the drop at the stated SS corner. The
+       SRAM current is 11% higher at 0.63 V and 2% of the rail is 10%
+       smaller, so 1.7% at TT is about 2.1% at SS.
+     - medium
+     - IR is judged at SS with the stated macro powers.
+     - the sign-off IR check at the SS power corner
+   * - S1
+     - A freed half lets the next header overwrite the context that the
+       result stream still uses. 32x32 unit A is in half 0, its last residual
+       read frees the half, and 16x16 unit C's header arrives about 20 cycles
+       later and overwrites A's id, size, QP and lambda while A's
+       1,290-cycle packet streams.
+     - high
+     - The half is freed only after the final J is decided and the result
+       unit has copied the id, mode, size and J into its own registers.
+     - ``backpressure`` run (mixed sizes with long periods of
+       ``result_ready`` low)
+   * - S2
+     - A header was not tied to a credited half. With both halves credited,
+       A takes half 0 while the lane is disabled and finishes, B then takes
+       half 0 again, and half 1 stays credited with its credit spent. After
+       the enable, half 1 is never credited again.
+     - medium
+     - A header takes a free half whose credited bit is set and clears it. A
+       unit that finds none is dropped with both halves unchanged.
+     - ``enable`` run
+
+Two points were not faults as written and went into the plan as decisions.
+The clock tree is LVT, because an RVT tree from the mid-west pin estimates
+about 440 ps at SS, over the 350 ps limit. The level word layout is stated
+in the specification.

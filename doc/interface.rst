@@ -1,0 +1,566 @@
+===================
+Segura-TQ interface
+===================
+
+The lane has four interfaces: the feed bus, which enters at the north edge
+and leaves at the south edge one cycle later, the result stream and the
+credit on the east edge, and an AHB-Lite slave on the west edge. Everything
+except the AHB-Lite slave runs on ``core_clk``. Inputs are sampled and
+outputs are launched on the rising edge of their clock. Budgets are the
+outside part of the period, counted from the mean clock arrival at the
+registers.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 7 7 11 12 37
+
+   * - name
+     - width
+     - dir
+     - clock
+     - edge
+     - budget (func)
+   * - ``feed_in_data``
+     - 64
+     - in
+     - core
+     - north
+     - 450 ps input
+   * - ``feed_in_valid``, ``feed_in_last``
+     - 1
+     - in
+     - core
+     - north
+     - 450 ps input
+   * - ``feed_in_tag``
+     - 3
+     - in
+     - core
+     - north
+     - 450 ps input
+   * - ``feed_out_data``
+     - 64
+     - out
+     - core
+     - south
+     - 550 ps output, 3 fF
+   * - ``feed_out_valid``, ``feed_out_last``
+     - 1
+     - out
+     - core
+     - south
+     - 550 ps output, 3 fF
+   * - ``feed_out_tag``
+     - 3
+     - out
+     - core
+     - south
+     - 550 ps output, 3 fF
+   * - ``feed_credit``
+     - 1
+     - out
+     - core
+     - east
+     - 450 ps output
+   * - ``result_data``
+     - 64
+     - out
+     - core
+     - east
+     - 450 ps output
+   * - ``result_valid``, ``result_last``
+     - 1
+     - out
+     - core
+     - east
+     - 450 ps output
+   * - ``result_ready``
+     - 1
+     - in
+     - core
+     - east
+     - 450 ps input
+   * - ``ahb_hsel``, ``ahb_hwrite``, ``ahb_hready``
+     - 1
+     - in
+     - fabric
+     - west
+     - 1.0 ns input
+   * - ``ahb_haddr``
+     - 12
+     - in
+     - fabric
+     - west
+     - 1.0 ns input
+   * - ``ahb_htrans``
+     - 2
+     - in
+     - fabric
+     - west
+     - 1.0 ns input
+   * - ``ahb_hsize``
+     - 3
+     - in
+     - fabric
+     - west
+     - 1.0 ns input
+   * - ``ahb_hwdata``
+     - 32
+     - in
+     - fabric
+     - west
+     - 1.0 ns input
+   * - ``ahb_hresetn``
+     - 1
+     - in
+     - fabric
+     - west
+     - 1.0 ns input, synchronous
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - 1
+     - out
+     - fabric
+     - west
+     - 1.0 ns output
+   * - ``ahb_hrdata``
+     - 32
+     - out
+     - fabric
+     - west
+     - 1.0 ns output
+   * - ``core_clk``
+     - 1
+     - in
+     -
+     - west, middle
+     - 1.000 ns period
+   * - ``fabric_clk``
+     - 1
+     - in
+     -
+     - west
+     - 2.500 ns period, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - 1
+     - in
+     - none
+     - west
+     - asynchronous assertion, active low
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     - static
+     - west
+     - low in functional use
+   * - ``scan_in``
+     - 8
+     - in
+     - shift
+     - west
+     - 2.0 ns input in ``shift``
+   * - ``scan_out``
+     - 8
+     - out
+     - shift
+     - west
+     - 2.0 ns output in ``shift``
+
+Inputs other than the clocks are driven by a BUFx4 (RVT) outside. Outputs see
+3 fF on the feed bus and 10 fF elsewhere.
+
+Feed bus
+========
+
+Feedthrough
+-----------
+
+``feed_out_*`` is ``feed_in_*`` delayed by one ``core_clk`` cycle, for every
+beat and every tag, including the beats that this lane keeps. The bus has no
+ready signal, and the lane accepts every beat. While the core domain is in
+reset all ``feed_out_*`` outputs are 0.
+
+Units
+-----
+
+A beat with ``feed_in_valid`` = 1 and ``feed_in_tag`` equal to the lane id
+belongs to this lane. Other beats are ignored apart from the feedthrough.
+Beats of different lanes may interleave in any way, and each lane sees its
+own beats in order. The beats of a lane form units, each a header followed by
+data beats.
+
+.. list-table:: Header beat
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - [15:0]
+     - unit id
+   * - [31:16]
+     - lambda, unsigned Q8
+   * - [38:32]
+     - QP, 0 to 79 supported, 80 to 127 unsupported
+   * - [41:40]
+     - size: 0 is 16x16, 1 is 32x32, 2 and 3 unsupported
+   * - others
+     - ignored
+
+A 16x16 unit has 64 data beats and a 32x32 unit 256. Each carries four
+samples of the unit in raster order, sample j of the beat in bits
+[16j+10:16j] as 11-bit two's complement. Bits [16j+15:16j+11] are ignored.
+
+A unit ends at the beat count given by its header or at an earlier beat with
+``feed_in_last`` = 1, whichever comes first. A well-formed unit has
+``feed_in_last`` on its final data beat and nowhere else. The next beat for
+this lane after a unit ends is a header.
+
+Malformed units
+---------------
+
+A unit is malformed when:
+
+a. its header has an unsupported size or QP; the lane then ignores this
+   lane's beats up to and including the first one with ``feed_in_last`` = 1,
+   which may be the header itself;
+b. its header has ``feed_in_last`` = 1 and no data follows;
+c. ``feed_in_last`` comes before the final data beat;
+d. the final data beat has no ``feed_in_last``; the unit still ends at its
+   count, so the following beat is taken as a header.
+
+A malformed unit produces no result. If it took a residual half, it frees
+that half when it ends and increments MALFORMED.
+
+Credits
+-------
+
+The residual buffer has two halves, 0 and 1. Each half is free or busy and
+has a credited bit. While CONFIG.enable is 1, the lane sends a credit for
+each free half whose credited bit is clear, and sets that bit. A credit is a
+cycle with ``feed_credit`` high, and at most one is sent per cycle, so two
+credits take two cycles. Enabling a lane with both halves free gives two
+credits.
+
+When a header arrives, it takes a free half whose credited bit is set (half 0
+if both qualify), makes it busy and clears its credited bit. A half is freed
+when its unit is finished. For a malformed unit that is when it ends, and for
+a good unit it is after the final J is decided and the result unit has taken
+the unit id, mode, size and J for its packet.
+
+The sender sends a unit to a lane only against a credit from that lane, and
+its count of credits resets to zero together with the lane's core reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - a header finds no free half with its credited bit set
+     - The unit is dropped and DROPPED increments. Both halves are unchanged.
+       Its beats are ignored until it ends, by count or by
+       ``feed_in_last``, and for an unsupported header until
+       ``feed_in_last``. A malformed header that finds no half counts only
+       as DROPPED.
+   * - a header arrives in the cycle in which the other half's credit is sent
+     - Which half the header takes is free. The count of credited free halves
+       and the sender's count agree either way, and the testbench checks
+       those counts, not the half.
+   * - a header arrives for a half that was freed a few cycles earlier while
+       the previous packet still streams
+     - The header takes the half and its context. The packet keeps its own
+       unit id, mode, size and J, copied before the half was freed.
+   * - CONFIG.enable is cleared while units are in flight
+     - Credits stop at once. Units already in busy halves complete and their
+       results are sent. A free half whose credit is still held by the sender
+       keeps its credited bit and accepts the unit sent against it. A half
+       that becomes free while the lane is disabled stays uncredited.
+   * - CONFIG.enable is set again
+     - Credits are sent only for free halves whose credited bit is clear. A
+       disable and enable with nothing in flight sends no credit.
+   * - CONFIG.lane_id is written while a unit of this lane is arriving
+     - The unit keeps the id it started with to the end. Tags are matched
+       against the new id from the next header on.
+   * - two lanes are given the same lane id
+     - Both take the same units and both send credits and results. Lane ids
+       are written once after reset, distinct, before enable is set.
+
+Example: both halves are credited, and the sender sends unit A, which takes
+half 0. Software clears CONFIG.enable. A finishes and half 0 becomes free,
+uncredited, and no credit is sent for it. The sender still holds one credit
+and sends unit B, which takes half 1. When enable is set again, half 0 is
+credited at once and half 1 after B has finished.
+
+Result stream
+=============
+
+The lane sends one packet for each good unit, in the order in which the units
+arrived. Dropped and malformed units produce no packet.
+
+.. list-table:: Result packet
+   :header-rows: 1
+   :widths: 22 78
+
+   * - beats
+     - content
+   * - 0 (header)
+     - [15:0] unit id, [17:16] mode (0 whole, 1 quarter-height, 2
+       quarter-width), [18] size (0 is 16x16, 1 is 32x32), [31:19] zero,
+       [63:32] J
+   * - 1 to N*N/4
+     - levels, four per beat
+   * - N*N/4 + 1 to N*N/2
+     - reconstruction r[y][x], four per beat
+
+Levels and reconstruction are in raster order (y, x), with the value at
+x + j in bits [16j+15:16j] as 16-bit two's complement. For the whole block,
+level (m, k), with m the vertical and k the horizontal frequency, is at
+y = m, x = k. For a split, each strip's levels are placed at the strip's
+position in the unit: level (m, k) of quarter-height strip s is at
+y = s*N/4 + m, x = k, and of quarter-width strip s at y = m, x = s*N/4 + k.
+
+A 16x16 packet is 129 beats and a 32x32 packet 513. ``result_last`` is 1 on
+the final beat only. UNITS_DONE increments when that beat is accepted.
+
+A beat is transferred on a rising edge of ``core_clk`` at which
+``result_valid`` and ``result_ready`` are both 1. The lane raises
+``result_valid`` without waiting for ``result_ready``. Once it is raised,
+``result_valid``, ``result_data`` and ``result_last`` hold until the beat is
+transferred. ``result_ready`` may change in any cycle and is ignored while
+``result_valid`` is 0.
+
+``result_ready`` may stay low for any length of time. The lane then stalls.
+The result unit holds its packet, and the next unit's hand-off after its last
+candidate waits for the result unit. That unit's residual half is not freed
+and no credit is sent for it, and other work stops as soon as it needs a
+buffer that a waiting packet holds. No data is dropped.
+
+AHB-Lite slave
+==============
+
+Transfers
+---------
+
+A transfer is taken in an address phase with ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans[1]`` all 1 (NONSEQ or SEQ). SEQ transfers are served one by one
+like NONSEQ. The slave then inserts wait states (``ahb_hreadyout`` = 0) while
+the access crosses to the core domain and back. Their number is a few fabric
+cycles and is not fixed, so a testbench must not count them. The access ends
+with OKAY, or with ERROR as described below.
+
+Only word accesses are supported. ``ahb_haddr[1:0]`` and ``ahb_hsize`` are
+ignored, so a narrow write writes all 32 bits of ``ahb_hwdata`` to the word
+at ``ahb_haddr[11:2]``. Read data is valid on ``ahb_hrdata`` in the cycle in
+which a read completes with OKAY.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - transfer
+     - response
+   * - IDLE or BUSY, or ``ahb_hsel`` = 0
+     - OKAY with no wait state
+   * - any address in the map
+     - OKAY after wait states, the access performed
+   * - unmapped address
+     - OKAY after wait states, reads 0, write ignored
+   * - write to a read-only register
+     - OKAY after wait states, write ignored
+   * - any transfer while the bridge sees the core domain in reset, including
+       one already waiting when the reset arrives
+     - ERROR, the access not performed
+   * - any transfer while ``ahb_hresetn`` = 0
+     - not accepted
+
+ERROR takes two cycles: ``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 0, then
+``ahb_hresp`` = 1 with ``ahb_hreadyout`` = 1. When no transfer is in
+progress, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
+
+Each access completes in the core domain before it is answered, so a read
+that follows a write to the same register returns the written value.
+
+Register map
+------------
+
+Addresses are byte addresses within the lane's 4 KiB window. Bits not listed
+read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 7 15 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5E67_0001
+     - constant
+   * - 0x004
+     - CONFIG
+     - RW
+     - 0x0000_0000
+     - [0] enable, [10:8] lane_id
+   * - 0x008
+     - QUANT_OFFSET
+     - RW
+     - 0x0000_0055
+     - [8:0] rounding offset in 1/512 of a step (85)
+   * - 0x00C
+     - ESCAPE
+     - RW
+     - 0x0000_0010
+     - [7:0] ESC (16)
+   * - 0x010
+     - CBF_COST
+     - RW
+     - 0x0103_0401
+     - [7:0] CF[0][0] = 1, [15:8] CF[0][1] = 4, [23:16] CF[1][0] = 3,
+       [31:24] CF[1][1] = 1
+   * - 0x020
+     - RATE_TABLE0
+     - RW
+     - 0x0806_0401
+     - RT[0] to RT[3] in bytes 0 to 3 (1, 4, 6, 8)
+   * - 0x024
+     - RATE_TABLE1
+     - RW
+     - 0x0C0B_0A09
+     - RT[4] to RT[7] (9, 10, 11, 12)
+   * - 0x028
+     - RATE_TABLE2
+     - RW
+     - 0x100F_0E0D
+     - RT[8] to RT[11] (13, 14, 15, 16)
+   * - 0x02C
+     - RATE_TABLE3
+     - RW
+     - 0x1413_1211
+     - RT[12] to RT[15] (17, 18, 19, 20)
+   * - 0x040
+     - STATUS
+     - RO
+     - 0x0000_0000
+     - [1:0] half h busy, [3:2] half h credited (bit 2+h), [4] result
+       stream active
+   * - 0x044
+     - UNITS_DONE
+     - RO
+     - 0
+     - [31:0] packets completed, wraps at 2^32
+   * - 0x048
+     - MALFORMED
+     - RO
+     - 0
+     - [15:0] malformed units, saturating
+   * - 0x04C
+     - DROPPED
+     - RO
+     - 0
+     - [15:0] dropped units, saturating
+   * - 0x050
+     - CAPS
+     - RO
+     - 0x0000_0008
+     - [4:0] ``MACS_PER_ENGINE``
+
+STATUS is a live view, and it reads 0 after a core reset because both halves
+are then free and uncredited and no packet is active. The result stream is
+active from the moment the result unit takes a packet until its last beat is
+transferred. The counters are cleared only by a core reset.
+
+Register writes and units
+-------------------------
+
+CONFIG.enable acts at once on credit sending. QUANT_OFFSET, ESCAPE, CBF_COST
+and RATE_TABLE are copied into the half's unit context when a header takes
+the half, so a write during a unit takes effect from the next header on and
+never changes a unit in progress. When a write completes in the same core
+cycle in which a header is taken, whether that unit gets the old or the new
+value is free. A read of a counter or of STATUS in the cycle in which
+it changes returns either the old or the new value.
+
+Reset
+=====
+
+Every flop in the lane resets synchronously, so the clock of a domain must
+run while its reset is asserted. Each domain can be reset alone.
+
+Core domain
+-----------
+
+``core_rst_n`` is asynchronous at the pin and must be held low for at least
+three ``core_clk`` cycles. The internal core reset is asserted within three
+cycles and held for at least 16 core cycles after the pin's release has been
+synchronized. With ``test_mode`` = 1 the pin drives the internal reset
+directly.
+
+While the core domain is in reset:
+
+* ``feed_out_*`` are 0, and feed beats that arrive are neither kept nor
+  passed on;
+* ``feed_credit``, ``result_valid`` and ``result_last`` are 0;
+* ``result_ready`` is ignored;
+* every AHB transfer waiting or arriving is answered with ERROR and not
+  performed.
+
+A core reset drops every unit in flight, and a packet that was streaming is
+cut without its last beat. The registers return to their reset values,
+which clears CONFIG.enable and the counters, and both halves become free and
+uncredited. After the reset the lane sends no credit until software sets
+CONFIG.enable.
+
+A write that reached the register file just before the reset and is then
+answered with ERROR has no lasting effect, because the reset itself returns
+every register to its reset value. The stretch to 16 cycles makes sure that a
+write answered with ERROR is never performed after the reset ends.
+
+The array resets its core domain as a whole together with the sender, whose
+credit count returns to zero. A core reset of one lane alone would cut the
+beats passing through to the lanes below, so it is not used in the array. A
+receiver of the result stream discards a packet that a reset cut short.
+
+Fabric domain
+-------------
+
+``ahb_hresetn`` is the AHB-Lite reset, asserted and released synchronously to
+``fabric_clk``. It resets only the fabric side of the bridge. While it is
+low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no transfer is accepted.
+The core domain runs on, its registers keep their values and units continue.
+
+An access caught in its data phase by a fabric reset is abandoned on the bus.
+A read has no side effect. A write is performed once or not at all,
+depending on whether the core had taken the request, and it is never
+performed with other data.
+
+First access after a reset
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - reset
+     - access in the first cycle after it ends
+   * - fabric reset
+     - Taken and served. The bridge inserts wait states until it has seen the
+       acknowledge from the core low for three cycles, then performs the
+       access and answers OKAY.
+   * - core reset
+     - The bridge sees the end of the core reset a few cycles after the
+       internal release. Until then each access gets ERROR and is not
+       performed. From the first access answered with OKAY on, every access
+       is performed and answered with OKAY until the next reset.
+
+A feed header that reaches the lane in the first cycles after a core reset
+finds no credited half and is dropped. The array's reset of the sender keeps
+this from happening in normal use.

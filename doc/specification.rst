@@ -1,0 +1,1006 @@
+=======================
+Segura-TQ specification
+=======================
+
+Overview
+========
+
+Segura-TQ is one lane of the AVS3 encoder's inter transform-split search. It
+receives the residual of an inter coding unit of 16x16 or 32x32 samples, tries
+three ways of transforming it, and returns the cheapest one with its levels
+and its reconstruction. The lane is a hard macro for ASAP7 with a 1.0 GHz core
+clock.
+
+The encoder places eight copies of the one layout in a column beside the
+mode-decision block. A 64-bit feed bus enters each copy at its north edge and
+leaves at its south edge one register later, so the copies abut and pass the
+bus down the column without any routing between them. Every beat carries a
+3-bit tag, and a lane keeps only the units tagged with its own lane id. The
+results leave on the east edge, above a notch in the outline that holds the
+mode-decision block's prediction buffer for that lane. A 32-bit AHB-Lite
+slave on the west edge gives the lane its configuration.
+
+The lane returns a credit to the sender for each free half of its residual
+buffer, so the sender never has more than two units outstanding per lane. The
+bit-level formats of the feed bus, the result stream and the registers are
+given in the Segura-TQ interface specification.
+
+Function
+========
+
+Candidates
+----------
+
+For each unit of N x N samples (N = 16 or 32) the lane costs three
+candidates, always in this order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - mode
+     - candidate
+     - blocks
+   * - 0
+     - whole
+     - one N x N block, DCT-II both ways
+   * - 1
+     - quarter-height
+     - four strips of N wide by N/4 high, strip s covering rows s*N/4 to
+       s*N/4 + N/4 - 1
+   * - 2
+     - quarter-width
+     - four strips of N/4 wide by N high, strip s covering columns s*N/4 to
+       s*N/4 + N/4 - 1
+
+Strips and their kernels
+------------------------
+
+A block W wide and H high is transformed with a horizontal kernel Kh of size
+W and a vertical kernel Kv of size H. Along a strip the kernel is DST-VII.
+Across the split it depends on the strip's position: DCT-VIII for strips 0
+and 1 (the top or left half) and DST-VII for strips 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - strip
+     - Kh
+     - Kv
+   * - whole
+     - (one block)
+     - DCT-II(N)
+     - DCT-II(N)
+   * - quarter-height
+     - 0, 1
+     - DST-VII(N)
+     - DCT-VIII(N/4)
+   * - quarter-height
+     - 2, 3
+     - DST-VII(N)
+     - DST-VII(N/4)
+   * - quarter-width
+     - 0, 1
+     - DCT-VIII(N/4)
+     - DST-VII(N)
+   * - quarter-width
+     - 2, 3
+     - DST-VII(N/4)
+     - DST-VII(N)
+
+The engines therefore need DCT-II of 16 and 32, DST-VII of 4, 8, 16 and 32,
+and DCT-VIII of 4 and 8.
+
+Order of processing
+-------------------
+
+Every candidate goes through the same chain: forward transform, quantization,
+dequantization, inverse transform, then rate and distortion. The forward
+engine works on candidate c while the inverse engine works on candidate c-1.
+The inverse engine starts a candidate only when the forward pass of that
+candidate is complete, so the two engines overlap across candidates but never
+inside one.
+
+The strips of a split are reconstructed in order, strip 0 first, because the
+rate of strip s includes a coded-flag cost that depends on whether strip s-1
+had any nonzero level. The cost unit then keeps only the previous strip's
+flag, and the rate of a candidate is complete when its last strip has passed.
+
+After candidate 2 the best candidate is final and its mode, cost, levels and
+reconstruction are sent on the result stream. Results leave in the order in
+which the units arrived.
+
+Arithmetic
+==========
+
+The reference model defines every bit below, and the RTL matches it exactly.
+We write ``rs(v, s) = (v + 2^(s-1)) >> s`` for rounding with an arithmetic
+shift and ``clip16(v)`` for clipping to -32768..32767. Every sum is exact and
+fits in 32 signed bits. The bit depth B is 10.
+
+Sources
+-------
+
+The transform construction, the transform shifts and the quantization scale
+table come from AVS3 (IEEE 1857.10), clauses on transform and scaling. The
+typed-in scale table and the shifts were taken from the source of a public
+reference encoder and have not been checked against the standard's own text.
+The following are this design's own choices: the dequantizer table, the dead
+zone offset, the rate tables, the escape rule and the coded-flag cost.
+
+Kernels
+-------
+
+Every kernel is an N x N matrix of signed 8-bit integers ``C[k][n]``, with k
+the frequency and n the sample index::
+
+  C[k][n] = round(32 * sqrt(N) * B[k][n])      (halves away from zero)
+
+  DCT-II    B[k][n] = sqrt(2/N) * a(k) * cos(pi*(2n+1)*k / (2N))
+            a(0) = 1/sqrt(2), a(k) = 1 for k > 0
+  DST-VII   B[k][n] = sqrt(4/(2N+1)) * sin(pi*(2k+1)*(n+1) / (2N+1))
+  DCT-VIII  B[k][n] = sqrt(4/(2N+1)) * cos(pi*(2k+1)*(2n+1) / (4N+2))
+
+For example DCT-II(4) has the rows 32 32 32 32 and 42 17 -17 -42, and
+DST-VII(4) starts with 15 27 37 42. The odd factor of the DST-VII sits on the
+frequency index, as in the standard, so the lowest basis function rises from
+the block edge that borders the prediction. The reference model checks this
+orientation against the textbook 4-point table at gain 128 (29 55 74 84).
+
+The largest entry of any kernel is 45, so every entry fits in 8 bits. At this
+scale DCT-II(16) equals the even rows of DCT-II(32) restricted to n < 16,
+which lets one table serve both.
+
+Forward transform
+-----------------
+
+Rows first, then columns::
+
+  T[y][k] = clip16(rs(sum_n Kh[k][n] * x[y][n], log2(W)))
+  X[m][k] = clip16(rs(sum_y Kv[m][y] * T[y][k], log2(H) + 5))
+
+These are the standard's forward shifts log2(W) + B - 10 and log2(H) + 5 at
+B = 10. The residual x is 11-bit two's complement.
+
+Quantizer
+---------
+
+The quantizer is a dead-zone quantizer. With ``L = (log2(W) + log2(H)) / 2``
+(5 for 32x32, 4 for 16x16, 32x8 and 8x32, 3 for 16x4 and 4x16)::
+
+  qshift = 19 - L
+  add    = quant_offset << (qshift - 9)
+  level  = sign(X) * min(32767, (|X| * QSCALE[qp] + add) >> qshift)
+
+``quant_offset`` is a 9-bit register in units of 1/512 of a step. Its default
+of 85 rounds a coefficient up only from about 0.83 of a step, so the zero bin
+is wider than the others. Because the forward gain is 32/2^L, the step on the
+residual scale is 2^14 / QSCALE[qp], about 2^(qp/8). Note that
+``|X| * QSCALE[qp] < 2^30``. QP runs from 0 to 79 and the scale table is:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - QP
+     - +0
+     - +1
+     - +2
+     - +3
+     - +4
+     - +5
+     - +6
+     - +7
+   * - 0
+     - 16302
+     - 15024
+     - 13777
+     - 12634
+     - 11626
+     - 10624
+     - 9742
+     - 8958
+   * - 8
+     - 8192
+     - 7512
+     - 6889
+     - 6305
+     - 5793
+     - 5303
+     - 4878
+     - 4467
+   * - 16
+     - 4091
+     - 3756
+     - 3444
+     - 3161
+     - 2894
+     - 2654
+     - 2435
+     - 2235
+   * - 24
+     - 2048
+     - 1878
+     - 1722
+     - 1579
+     - 1449
+     - 1329
+     - 1218
+     - 1117
+   * - 32
+     - 1024
+     - 939
+     - 861
+     - 790
+     - 724
+     - 664
+     - 609
+     - 558
+   * - 40
+     - 512
+     - 470
+     - 430
+     - 395
+     - 362
+     - 332
+     - 304
+     - 279
+   * - 48
+     - 256
+     - 235
+     - 215
+     - 197
+     - 181
+     - 166
+     - 152
+     - 140
+   * - 56
+     - 128
+     - 116
+     - 108
+     - 99
+     - 91
+     - 83
+     - 76
+     - 69
+   * - 64
+     - 64
+     - 59
+     - 54
+     - 49
+     - 45
+     - 41
+     - 38
+     - 35
+   * - 72
+     - 32
+     - 30
+     - 27
+     - 25
+     - 23
+     - 21
+     - 19
+     - 18
+
+Dequantizer
+-----------
+
+::
+
+  DQ[8]  = 32768 35734 38968 42495 46341 50535 55109 60097   (round(32768 * 2^(i/8)))
+  dshift = 10 + L - (qp >> 3)
+  coef   = clip16(rs(level * DQ[qp & 7], dshift))
+
+dshift is at least 4 for every QP and L used here. The product needs 34
+signed bits in the model, although it stays below 2^31 in practice. The
+table and shift make quantization followed by dequantization a gain of one
+on the residual scale.
+
+As an example, take a 16x16 unit at QP 32 with the default offset. Then
+L = 4, qshift = 15 and add = 5,440. A coefficient X = 100 gives
+level = (102,400 + 5,440) >> 15 = 3, and dequantization with dshift = 10
+gives coef = rs(98,304, 10) = 96.
+
+Inverse transform
+-----------------
+
+Columns first, then rows::
+
+  U[y][k] = clip16(rs(sum_m Kv[m][y] * coef[m][k], 5))
+  r[y][n] = clip16(rs(sum_k Kh[k][n] * U[y][k], 10))
+
+These are the standard's inverse shifts 5 and 20 - B at B = 10.
+
+Rate
+----
+
+Rate is estimated from tables. For a level l with ``a = |l|``::
+
+  rate(l) = RT[min(a, 15)] + (a >= 16 ? ESC * bitlen(a - 15) : 0)
+
+bitlen(v) is the position of the highest set bit plus one (bitlen(1) = 1,
+bitlen(5) = 3). A level of 20 with the default tables costs 20 + 16 * 3 = 68.
+
+Each block (the whole block or one strip) has a coded flag cf, which is 1 if
+any of its levels is nonzero. Its rate is ``CF[prev][cf]`` plus the sum of
+rate(l) over its levels, where prev is the coded flag of the previous strip
+of the same candidate and is 0 for the whole block and for strip 0. The
+candidate rate R is the sum over its blocks and fits in 24 unsigned bits.
+RT, ESC and CF are 8-bit registers, copied per unit.
+
+Distortion, cost and ties
+-------------------------
+
+::
+
+  D = min(2^32 - 1, sum over the N*N samples of (r[y][x] - x[y][x])^2)
+  J = min(2^32 - 1, D + ((lambda * R) >> 8))
+
+The order of accumulation does not matter, since a saturating 32-bit adder
+gives the same D. lambda is the unit's 16-bit unsigned Q8 value. For example
+D = 1,000,000, lambda = 10.0 (2,560) and R = 3,000 give J = 1,030,000.
+
+Candidates are compared in the order 0, 1, 2, and a later candidate replaces
+the best only if its J is strictly smaller. Ties therefore go to the whole
+block, then to quarter-height.
+
+Micro-architecture
+==================
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - unit
+     - module
+     - function
+   * - intake
+     - ``segura_intake``
+     - feedthrough register, tag match against the lane id, header decode,
+       packing of two beats into one 128-bit residual word, residual buffer
+       arbitration, credits, unit context per half
+   * - transform core
+     - ``segura_transform_core``, ``segura_kernel_rom``
+     - shared by both engines: ``MACS_PER_ENGINE`` multiply-accumulators,
+       reduction, kernel ROM, transpose pair, pass control
+   * - forward engine
+     - ``segura_forward_engine``
+     - residual reader and row buffer in front of a transform core with
+       transpose pair F
+   * - quantizer
+     - ``segura_quantizer``
+     - two quantizer lanes on the forward side, two dequantizer lanes on the
+       inverse side
+   * - inverse engine
+     - ``segura_inverse_engine``
+     - a transform core on the dequantized levels, with transpose pair I
+   * - level and reconstruction buffers
+     - ``segura_buffers``
+     - three level SRAMs and two reconstruction SRAMs with their ports
+   * - cost unit
+     - ``segura_cost``
+     - rate, coded-flag chain, SSE, J and the best-candidate choice
+   * - result
+     - ``segura_result``
+     - streams the best levels and reconstruction
+   * - sequencer
+     - ``segura_sequencer``
+     - candidate and strip schedule, buffer roles, freeing of halves
+   * - registers
+     - ``segura_ahb_bridge``, ``segura_registers``
+     - AHB-Lite slave in the fabric domain, handshake, register file in the
+       core domain
+   * - wrappers
+     - ``segura_sram_256x128``, ``segura_sram_256x64``,
+       ``segura_regfile_128x64``, ``segura_clock_gate``, ``segura_sync``,
+       ``segura_reset_sync``
+     - each macro, clock gate and synchronizer cell sits behind one of these
+
+Data flow
+---------
+
+The intake registers every feed beat and passes it south. Beats for this lane
+are decoded, and pairs of data beats are written as 128-bit words into the
+free half of the residual buffer. The forward engine reads the unit's rows
+from there, and its output coefficients go through the quantizer into a level
+buffer. The dequantizer reads that buffer column by column and feeds the
+inverse engine. At the same time it passes the raw levels to the cost unit for
+the rate. The inverse engine's reconstructed samples go to the cost unit,
+which reads the residual again for the SSE and writes the samples into a
+reconstruction buffer. When the unit's last candidate is decided, the result
+unit reads the best level and reconstruction buffers onto the result stream.
+
+Transform engines
+-----------------
+
+Both engines share one core, ``segura_transform_core``, which computes a 2-D
+transform as two passes of direct matrix products. A pass with an n-point
+kernel costs n multiplies per output, with no butterflies, so all eight
+kernels run on the same hardware.
+
+The M multiply-accumulators (M = ``MACS_PER_ENGINE``, 8 planned, 4 or 16
+allowed) are arranged as four input samples by M/4 outputs. Each cycle the
+engine takes one 64-bit word, four adjacent samples of the line, and adds
+each sample times its coefficient into its own accumulator. After the n/4
+words of a line, the four partial sums of each output are added in a
+pipelined reduction outside the accumulator loop, then rounded, shifted and
+clipped to 16 bits. The loop itself is only a 32-bit add with clear, and the
+product is registered before it, which lets the loop close at 1.0 GHz. The
+pipeline is: kernel ROM output register, product register, accumulator,
+reduction stages, round-shift-clip register. Stalls from downstream are
+absorbed by a small output FIFO, and a new output group is started only when
+the FIFO has room, so no ready signal reaches deep into the datapath.
+
+A pass-1 line of n samples takes n^2/M cycles and lines follow back to back.
+In the forward engine a row buffer, double-buffered, holds the current line
+while the next one is fetched from the residual buffer. The line is read once
+and reused for all of its outputs. The kernel ROM holds DCT-II(32), DST-VII
+of 4, 8, 16 and 32, and DCT-VIII of 4 and 8, 2,464 entries in all.
+
+Pass 1 writes its outputs into the engine's transpose pair, two
+``fakeregfile_128x64`` macros. Output j of line i goes to regfile j mod 2,
+word (j/2)*8 + i/4, lane i mod 4, using the write mask. The two outputs of
+each group land in different regfiles, so both are written in the same cycle.
+Pass 2 reads line j as words (j/2)*8 to (j/2)*8 + p1_lines/4 - 1 of regfile
+j mod 2, four values a cycle.
+
+Pass control holds pass 2's first read until the last pass-1 write has left
+the write pipeline. On a 4-point first pass (forward 4x16, inverse 16x4) the
+last write otherwise arrives about two cycles after pass 2 would read it, and
+the hold costs about six cycles. The engine carries an assertion that no
+pass-2 read address has a write pending.
+
+In the forward engine pass 1 runs along rows with Kh and pass 2 along columns
+with Kv, and its outputs leave by column (all m of column k). In the inverse
+engine pass 1 runs along columns with Kv and pass 2 along rows with Kh, and
+its outputs leave by row.
+
+Quantizer lanes
+---------------
+
+Two quantizer lanes take the forward engine's coefficient pairs, quantize
+them with the unit's QP, offset and L, and pack two pairs into one 64-bit
+level word for the level buffer. Two dequantizer lanes read level words
+column by column, dequantize two levels a cycle, and feed 64-bit words to the
+inverse engine. Two lanes match the fastest pass-2 output rate at M = 8 (two
+values a cycle on a 4-point pass). The 256x64 macros have no write mask, so
+every writer assembles four values before a write.
+
+Cost unit
+---------
+
+The cost unit sums the rate from the raw levels that the dequantizer passes
+on during the inverse pass, and keeps the coded flag of the previous strip.
+It computes the SSE from the inverse engine's output against the residual,
+which it reads through its own port of the residual buffer, and writes the
+samples into the candidate's reconstruction buffer. Rate and distortion of a
+candidate therefore finish together, and one accumulator of each serves. At
+the end of a candidate the unit forms J, compares it with the best, and tells
+the sequencer whether the candidate replaced it.
+
+Result unit
+-----------
+
+On a request from the sequencer the result unit copies the unit id, mode,
+size, J and the two buffer indices into its own registers. It then streams
+the header, the levels and the reconstruction. Level words are stored by
+column, so each raster beat of four levels needs four level words. A 32x32
+packet takes about 1,290 cycles and a 16x16 packet about 330 with
+``result_ready`` held high.
+
+Sequencer and unit context
+--------------------------
+
+Two units are in flight at once, the one finishing its last inverse passes
+and the next one starting its forward passes. Each residual half therefore
+carries its own unit context: the header fields (unit id, lambda, QP, size)
+and a copy of the configuration registers (quantizer offset, ESC, CF and
+RT) taken when the header is accepted. The intake also holds the lane id that
+the unit in progress was matched with. Every candidate is tagged with its
+half, and the quantizer, dequantizer and cost unit take their parameters from
+that half's context.
+
+The sequencer starts forward jobs in order (units by arrival, candidates 0,
+1, 2, strips in order), each when the forward engine is idle, the unit's half
+holds a complete unit, and a level buffer is free. It starts the inverse job
+for candidate c once the forward pass of c is complete and a reconstruction
+buffer is free. Buffer roles (forward-writing, inverse-reading, best, current)
+are pointers and buffers are never copied. A buffer returns to the pool when
+neither the inverse path nor the result stream needs it.
+
+After candidate 2 the sequencer hands the result to the result unit and
+waits until it has been accepted. Only then is the residual half freed. The
+result unit has its own copy of the values it sends by then, so a new header
+can take the half while the previous packet still streams.
+
+Schedule and throughput
+-----------------------
+
+With 8 multiply-accumulators, a 32x32 whole block takes 8,192 cycles per
+direction and a split 5,120. The timeline of one 32x32 unit, before pipeline
+fill, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - forward engine
+     - inverse engine
+   * - 0 to 8,192
+     - candidate 0
+     -
+   * - 8,192 to 13,312
+     - candidate 1
+     - candidate 0 (to 16,384)
+   * - 13,312 to 18,432
+     - candidate 2
+     -
+   * - 16,384 to 21,504
+     -
+     - candidate 1
+   * - 21,504 to 26,624
+     - next unit, candidate 0 (to 29,696)
+     - candidate 2
+
+Candidate 2 is costed at 26,624, and the result packet then streams until
+about 27,914. Once candidate 1 has been costed, one of the first two level
+buffers is free and the next unit's whole-block forward pass starts, overlapping this unit's
+last inverse pass. The steady interval between units is then two whole-block
+passes and one split. The derivations below give the figures.
+
+Memories
+========
+
+There are ten SRAM macros from the kit. Each input comes from a register and
+each output goes into a register, with at most a mux in front. The macros'
+Liberty models are typical only, so paths through them carry a 10% derate and
+every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 8 50
+
+   * - role
+     - macro
+     - count
+     - word layout
+   * - residual, two halves of one unit each
+     - ``fakeram_256x128`` (1RW)
+     - 1
+     - sample (y, x) of half h in word h*128 + (y*N + x)/8, in the 64-bit
+       half ((y*N + x)/4) mod 2 (low half is the earlier beat), 16-bit lane
+       per sample as received, bits [10:0] used
+   * - transpose pair F (forward)
+     - ``fakeregfile_128x64`` (1R1W, write mask)
+     - 2
+     - pass-1 output j of line i in regfile j mod 2, word (j/2)*8 + i/4,
+       lane i mod 4
+   * - transpose pair I (inverse)
+     - ``fakeregfile_128x64``
+     - 2
+     - as pair F
+   * - levels (forward-writing, inverse-reading, best)
+     - ``fakeram_256x64`` (1RW)
+     - 3
+     - strip s starts at word s*(W*H/4), level (m, k) in word
+       base + k*(H/4) + m/4, lane m mod 4
+   * - reconstruction (current, best)
+     - ``fakeram_256x64``
+     - 2
+     - sample (y, x) in word (y*N + x)/4, lane x mod 4
+
+The residual buffer has one port for three users. The intake writes and has
+priority, and the forward engine and the cost unit share the remaining cycles
+round robin, each behind a short prefetch buffer. Read data returns a fixed
+number of cycles after the grant, in order per port.
+
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+``core_clk`` (1.0 GHz) enters at the middle of the west edge and clocks every
+flop and macro except the fabric side of the AHB bridge. It is built as one
+tree, with the SRAM clock pins hung on the same tree as the registers.
+Insertion delay must be at most 350 ps and skew at most 80 ps to every sink
+at SS and FF. Clock buffers and ICGs are LVT, with SLVT where the 350 ps
+needs it, and the clock routes on M5 and M6 at double width and spacing.
+
+``fabric_clk`` (400 MHz) is asynchronous to ``core_clk`` and clocks only the
+AHB slave and its side of the handshake.
+
+Handshake
+---------
+
+The bridge passes each access to the core with a four-phase request and
+acknowledge, each level through a two-flop ``segura_sync``. Address, write
+flag, size and write data (from the fabric side) and read data (from the
+core side) are held stable while the request is up, and these held fields
+have no reset. A reset of either side can then never change them under an
+access that the other side is still acting on. Paths between the domains and
+from the reset pin carry a 1.0 ns maximum delay, well inside the two
+synchronizer cycles that the request or acknowledge takes, so held data is
+always settled when it is sampled.
+
+Resets
+------
+
+Every flop resets synchronously, because ASAP7 has no scan flop with an
+asynchronous reset, and the clock must run during reset. Each clock gate
+opens while its domain's reset is asserted (enable OR reset), so gated
+registers see the reset too.
+
+``core_rst_n`` is asynchronous at the pin and passes through
+``segura_reset_sync``, which asserts the internal reset within three cycles
+and holds it for at least 16 core cycles after the synchronized release. A
+core reset alone drops every unit in flight, clears the feedthrough register
+and the result stream, and returns the registers to their reset values. The
+internal reset also crosses to the bridge, which then answers every access
+with ERROR and drops its request. The 16-cycle stretch lets a dropped request
+reach the core while it is still in reset, so a write answered with ERROR is
+never performed later. The array resets its core domain as a whole together
+with the sender.
+
+``ahb_hresetn`` is the AHB-Lite reset, released synchronously to
+``fabric_clk`` by the system, and it is the fabric side's synchronous reset
+without a further synchronizer. The bridge then leaves reset on the same edge
+as the master, and an access in the first cycle after the reset is served. A
+fabric reset alone leaves the core running. After it, the bridge inserts wait
+states until it has seen the acknowledge low for three cycles, so an
+acknowledge left over from before the reset cannot complete a new access.
+
+The exact behaviour at the ports for each reset is given in the Segura-TQ
+interface specification, section Reset.
+
+Test
+----
+
+Every flop is a scan flop, in eight chains balanced by flop count and
+stitched by location after the first global placement. The fabric-domain
+flops sit at the head of chain 7, followed by a lockup latch (DLLx1) before
+the first core flop. In the ``shift`` mode both clocks run at 100 MHz from one
+tester clock and are timed together. Clock gates are ICG cells behind
+``segura_clock_gate``, one each for the forward engine, the inverse engine,
+the quantizer, the cost unit, the result unit and the register file, with
+their test enable tied to ``scan_en``. ``scan_en`` has its own buffer tree.
+With ``test_mode`` high the reset pin drives the internal core reset
+directly.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L, wider than tall, with a notch at the south-east corner
+about a quarter of the width and a third of the height. The first estimate is
+206 x 120 um with a 52 x 40 um notch. The outline is set again from the first
+synthesis so that cells and macros fill 54% of the L's area. The notch holds
+no cell, wire or supply shape of ours, because the mode-decision block's
+prediction buffer is placed there at every array site.
+
+Regions
+-------
+
+Data flows west to east along the long arm, the full-width band at the
+north. From the west edge the regions are:
+
+#. the AHB bridge, register file and sequencer, beside the clock and reset
+   pins;
+#. the feed column, with the north and south feed pins at the same x
+   offsets, the feedthrough register at mid-height and the intake beside it;
+#. the residual buffer;
+#. the forward engine with transpose pair F;
+#. the three level buffers;
+#. the inverse engine with transpose pair I;
+#. the two reconstruction buffers;
+#. the cost unit and the result unit, above the notch against the east pins.
+
+The SRAMs line the north edge in that order. The 256x64 macros are stacked
+two high (84 um), with the third level buffer on its own, and each regfile
+pair is stacked (67.2 um). All pins of
+these macros are on one long side, on M4, and each macro is mirrored so that
+this side faces the unit that uses it. Each pin side gets a channel of at
+least 8 um of standard-cell rows for pin access and hold buffers. The
+multiply-accumulator arrays and the quantizer lanes fill the rows below the
+SRAMs. The feed column stays over standard-cell rows from top to bottom, so
+its repeaters have places and its wires stay out of the SRAM pin channels.
+
+Note that a stack 84 um high does not fit in the 80 um of the long arm above
+the notch, so the SRAM row must end west of the notch. The derivations below
+check that it does.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 10 20
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - north
+     - ``feed_in_data``, ``feed_in_valid``, ``feed_in_last``, ``feed_in_tag``
+     - 69
+     - M5
+   * - south
+     - ``feed_out_*``, same offsets and shapes as north
+     - 69
+     - M5
+   * - east, above the notch
+     - ``result_data``, ``result_valid``, ``result_last``, ``result_ready``,
+       ``feed_credit``
+     - 68
+     - M4
+   * - west
+     - AHB-Lite (87), ``core_clk`` at mid-edge, ``fabric_clk``,
+       ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - 108
+     - M4
+
+Each south pin has exactly the x offset, layer and shape of its north twin,
+so abutted copies connect without routing.
+
+Routing and power
+-----------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1
+and M2 rails, M5 and M6 straps over the core and over each SRAM (whose
+supply pins are on M4), and M7, M8 and M9 straps. The block's supply pins are
+its M9 straps, at a pitch that repeats from copy to copy, so the straps of
+the column line up. Static IR drop is judged at the slow corner (0.63 V),
+where the targets are stated.
+
+Derivations
+===========
+
+Cycle counts
+------------
+
+A whole N x N block costs N multiplies per output, N^2 outputs per pass and
+two passes, so a direction takes ``2 N^3 / M`` cycles. A split has four strips
+of N x N/4. Each strip costs N/4 lines of N outputs at N multiplies along the
+strip, and N lines of N/4 outputs at N/4 multiplies across it, so a
+direction takes ``4 * N * (N/4) * (N + N/4) / M = 5 N^3 / (4 M)`` cycles.
+Below, W is a whole-block pass and S a split, each in one direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, M = 8
+     - whole, per direction
+     - split, per direction
+     - unit (2 whole + 2 split)
+     - steady interval 2W + S
+     - goal
+   * - 32x32
+     - 8,192
+     - 5,120
+     - 26,624
+     - 21,504
+     - 28,350
+   * - 16x16
+     - 1,024
+     - 640
+     - 3,328
+     - 2,688
+     - 3,570
+
+The goals are the required 27,000 and 3,400 cycles plus 5%, and they are
+measured as the interval between result headers over back-to-back units with
+``result_ready`` high. A measured figure is multiplied by M/8 before it is
+compared, so at M = 4 the lane may take twice as long. At M = 16 the 4-point
+passes are bound by the two quantizer lanes and the single regfile write
+port, so the lane falls short of proportional scaling there and the figures
+must be measured.
+
+The interval is set by the loop from one unit's whole-block forward pass to
+the costing of its candidate 1, when the next unit can start. That loop
+holds six transforms in series (F0, I0 and the four strips of I1). Against
+the goal the interval leaves 6,846 cycles per 32x32 unit and 882 per 16x16
+unit for pipeline fill, pass-2 holds and handoffs, about 1,141 and 147 cycles
+per transform. The 16x16 figure is the one to watch.
+
+The next unit's candidate 2 needs the level buffer that the previous result
+packet holds, so the packet must finish within one whole-block pass of its
+decision. That leaves 8,192 - 1,290 = 6,902 cycles for 32x32 and
+1,024 - 330 = 694 cycles for 16x16 of tolerance to ``result_ready`` low
+before throughput drops.
+
+Each lane uses a share of the common feed bus of 65 beats per 2,688 cycles
+(16x16) or 257 per 21,504 (32x32), so eight lanes load it to 19% and 10%. A
+half is freed at the end of its unit, 26,624 cycles after the unit's start
+at 32x32, and the unit after next starts two intervals after that start, at
+43,008. The sender therefore has 2W cycles (16,384, or 2,048 at 16x16) to see
+the credit and deliver the next 257 or 65 beats.
+
+Buffer sizes
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - size
+     - holds
+   * - residual
+     - 256 x 128, two halves of 128 words, 8 samples a word
+     - 1,024 samples per half, one 32x32 unit (a 16x16 unit uses 32 words)
+   * - transpose pair
+     - 2 x 128 words x 4 lanes
+     - 1,024 intermediates, one 32x32 block
+   * - each level buffer
+     - 256 x 64, 4 lanes
+     - 1,024 levels, the four strips of a candidate at N^2/16 words each
+   * - each reconstruction buffer
+     - 256 x 64, 4 lanes
+     - 1,024 samples
+
+Residual port load
+------------------
+
+The single port serves three users:
+
+* the intake writes one 128-bit word per two data beats, so at most one
+  write every two cycles, for 128 writes per 32x32 unit;
+* the forward engine reads each row of a block once into its row buffer, one
+  word per 8 samples, or per 4 samples on the 4-wide strips of a 16x16 unit,
+  where a word holds one row of two strips;
+* the cost unit reads one word per 8 reconstructed samples, or per 4 on the
+  same strips.
+
+Averaged over a unit this is 896 accesses per 21,504 cycles for 32x32 (4%)
+and 288 per 2,688 for 16x16 (11%). The peak rates are on the 16x16
+quarter-width candidate, where a 4-sample line lasts two cycles, and reach
+one read every two cycles for the forward engine (its pass 1) and for the cost
+unit (the inverse pass 2). These two never coincide, because a candidate's
+inverse pass starts after its forward pass and the next unit's forward pass
+starts with the whole block. Elsewhere neither user reads more than once in
+eight cycles. The worst case is the forward peak during an intake burst, one
+write and one read in every two cycles, with the cost unit adding about two
+reads per 32 cycles. The forward engine then waits a few cycles per strip,
+which the 882-cycle allowance absorbs.
+
+Area
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - count
+     - area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 1
+     - 1,404.5
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 5
+     - 3,511.2
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 4
+     - 1,123.6
+   * - total
+     -
+     - 10
+     - 6,039.3
+
+At 54% utilization over the L, counting cells and macros::
+
+  A_L = (A_cells + 6,039) / 0.54
+
+**Placeholder, replaced with the figure from the first synthesis run:**
+A_cells = (first synthesis) um2, A_L = (first synthesis) um2.
+
+The first outline of 206 x 120 um less the 52 x 40 um notch is 22,640 um2.
+At 54% it holds 12,226 um2, which leaves 6,187 um2 for standard cells. With
+the notch at a quarter of the width and a third of the height, the L covers
+11/12 of its bounding box, so the width for a given A_L at the same aspect is
+``sqrt(A_L * 12/11 * 206/120)``. The height must stay above about 100 um,
+because the SRAM stacks are 84 um high with a channel below.
+
+The SRAM row west of the notch is 83.6 um of macros (residual 16.72, pair F
+8.36, two columns of level buffers 33.44, pair I 8.36, the reconstruction
+stack 16.72)
+and six pin channels of 8 um, 131.6 um in all. In the first outline that
+leaves 22 um of the 154 um west of the notch for the west region and the feed
+column. That is about 2,700 um2 at full height, which should hold both, but
+it is checked again once synthesis gives their areas.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers. Each port's
+outside delay leaves the rest of the period inside the macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - period
+     - outside
+     - inside
+     - outside driver or load
+   * - ``feed_in_*``
+     - 1.0 ns
+     - 450 ps
+     - 550 ps
+     - BUFx4 (RVT)
+   * - ``feed_out_*``
+     - 1.0 ns
+     - 550 ps
+     - 450 ps
+     - 3 fF
+   * - ``result_*``, ``feed_credit``
+     - 1.0 ns
+     - 450 ps
+     - 550 ps
+     - BUFx4, 10 fF
+   * - ``ahb_*``
+     - 2.5 ns
+     - 1.0 ns
+     - 1.5 ns
+     - BUFx4, 10 fF
+
+In the array the feed path from one copy's feedthrough register to the next
+copy's runs 450 ps inside the upper copy and 550 ps inside the lower one,
+exactly one cycle. Both sides also lose the 30 ps setup uncertainty in their
+own timing. The feedthrough register sits at mid-height, about 60 um from
+either feed edge, so neither side needs more than a few repeaters. Port
+minimum delays are 0 ps, and the two-instance abutment check confirms setup
+and hold on the real pair at SS and FF. North-to-south latency is one cycle
+against the limit of two, so a beat reaches the eighth copy seven cycles
+after the first.
+
+Clock insertion
+---------------
+
+The clock pin is at the middle of the west edge, 60 um from each west
+corner. The farthest sinks are at the north-east corner, 206 + 60 = 266 um
+away along the routing grid, since the notch removes the south-east corner.
+The nearest sinks are a few micrometres from the pin and must be delayed to
+match within 80 ps.
+
+From the SS library at 20 ps input slew and an 11.5 fF load, a BUFx4 stage
+takes about 55 ps in RVT, 43 ps in LVT and 36 ps in SLVT. The far path needs
+about eight stages (an input buffer, the trunk repeaters across 266 um, the
+ICG and the leaf buffers). That gives about 440 ps in RVT, over the 350 ps
+limit, and about 347 ps in LVT, which leaves no room for wire delay.
+Therefore the tree is LVT and its trunk stages move to SLVT as clock tree
+synthesis shows the need. A handful of trunk buffers is far below the
+specification's SLVT share of 35% of cells. The trunk runs on M5 and M6,
+which cross over the SRAMs (their obstructions stop at M4), at double width
+to halve the resistance and double spacing to cut coupling. Trunk repeaters
+sit in the channels and the rows below the SRAMs, since none can be placed
+over a macro.
+
+IR drop
+-------
+
+2% of 0.63 V is 12.6 mV per rail. The SRAM powers given for IR are 4 mW per
+256x64, 6 mW for the 256x128 and 3 mW per regfile, so::
+
+  P_macros = 5 x 4 + 6 + 4 x 3 = 38 mW
+  I_macros = 38 mW / 0.63 V = 60.3 mA    (54.3 mA at 0.70 V)
+
+The macro powers are fixed, so at 0.63 V they draw 11% more current than at
+the 0.70 V of TT, while 2% of the rail is 10% smaller. A grid that reads 1.7%
+at TT would read about 2.1% at SS, which is why IR is judged at SS. The
+standard-cell current comes from the workload run's activity.
+
+In the array the drop inside the macro adds to the drop in the grid that
+feeds its M9 pins. This design allocates 1% of the rail (6.3 mV) to the
+macro's own grid, measured from its M9 pins, and leaves 1% to the level
+above. The macro's sign-off check still applies the specification's 2%, and
+the grid is sized for the 1% allocation.
