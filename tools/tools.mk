@@ -1,0 +1,38 @@
+# Tool commands of the flow, included by the Makefile
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+EQUIVALENCE_TOOL := eqcheck
+EQUIVALENCE_BUDGET ?= 1800
+
+# synthesis: $(1) netlist, $(2) stages folder, $(3) reports folder, $(4) log
+define run_synthesis
+	env SYNTH_TOP=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="$(VT)" SYNTH_MACROS="$(MACROS)" \
+	    SYNTH_RTL="$(SYNTH_RTL)" SYNTH_SDC=$(SDC_FUNC) SIGNOFF_DIR=$(SIGNOFF_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    SYNTH_STAGES=$(2) SYNTH_REPORTS=$(3) SYNTH_NETLIST=$(1) NUM_THREADS=$(NUM_THREADS) \
+	    $(SYNTHESIS_TOOL) tools/synthesis.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(4)
+endef
+
+# one layout stage: $(1) script, $(2) log
+define run_layout
+	$(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { grep -h "Error\|ERROR\|FAIL" $(2) | tail -20; exit 1; }
+endef
+
+# equivalence of the last netlist with the RTL: $(1) netlist, $(2) work folder
+# The reference leaves out the scan outputs, which the RTL ties low and the
+# chains drive, and the job holds scan_en low. Both resets are held for eight
+# cycles, which covers the core reset synchronizer and its crossing to the
+# bridge.
+define run_equivalence
+	rm -rf $(2) && mkdir -p $(2)/inputs
+	$(SYNTHESIS_TOOL) ref --top $(DESIGN) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
+	    --remove-port scan_out -o $(2)/inputs/reference.v --findings $(2)/reference_findings.txt \
+	    $(SYNTH_RTL) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
+	python3 tools/equivalence_job.py --netlist $(1) --reference $(2)/inputs/reference.v \
+	    --hints $(RESULTS)/synth_stages --libs $(EQUIVALENCE_LIBS) --top $(DESIGN) \
+	    --clocks core_clk fabric_clk --resets core_rst_n=0 ahb_hresetn=0 --findings $(2)/reference_findings.txt \
+	    --budget $(EQUIVALENCE_BUDGET) --threads $(NUM_THREADS) --work $(2)
+	cd $$(realpath $(2)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
+	    status=$$?; tail -5 equivalence.log; exit $$status
+endef
