@@ -36,3 +36,11 @@ reason = "scan flops, chains and the lockup latch are added after synthesis; fun
 
 [power]
 workload = "test=workload"
+
+# Scan ports carry no functional traffic; in func mode they get the same
+# budget as the other core-clock ports so that no endpoint is left free.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
