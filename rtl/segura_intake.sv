@@ -384,8 +384,8 @@ module segura_intake (
   );
 
   // Checks
-  write_slot: assert property (@(posedge clk) disable iff (rst) write_now == (data_beat && (frame_state == DATA) && beat_count[0]));
-  free_only_ready: assert property (@(posedge clk) disable iff (rst) (free_half & ~ctx_ready) == 2'b00);
-  one_grant: assert property (@(posedge clk) disable iff (rst) !(rd_gnt[0] && rd_gnt[1]));
+  write_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_now == (data_beat && (frame_state == DATA) && beat_count[0]));
+  free_only_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0) (free_half & ~ctx_ready) == 2'b00);
+  one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rd_gnt[0] && rd_gnt[1]));
 
 endmodule
