@@ -58,7 +58,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lanes",
+      "+test=malformed",
+      "+test=enable",
+      "+test=backpressure",
+      "+test=ties",
+      "+test=context",
+      "+test=strips",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",
