@@ -50,6 +50,11 @@ def vertical_gradient(size, slope, offset=0):
     return [[clamp(offset + slope * (y - size / 2))] * size for y in range(size)]
 
 
+def ramp(size, slope_x, slope_y, offset=0):
+    return [[clamp(offset + slope_x * (x - size / 2) + slope_y * (y - size / 2)) for x in range(size)]
+            for y in range(size)]
+
+
 def horizontal_stripes(size, amplitude, period):
     return [[amplitude if (y // period) % 2 else -amplitude] * size for y in range(size)]
 
@@ -198,6 +203,21 @@ def library(rng):
     # junk in the bits that the lane ignores
     units.append(Unit("ignored_bits16", 16, 33, 1200, 0, noise(16, rng, 700), junk=True))
 
+    # full-scale positive DC, which clips upwards in the dequantizer
+    units.append(Unit("fullscale_dc16", 16, 79, 0xFFFF, 0, flat(16, 1023), clips=("dequant_high",)))
+
+    # A ramp for every QP that no other 16x16 unit uses, so that each entry of
+    # the scale table is read. Its slope follows the quantizer step, which
+    # keeps a few levels well above 1 at every QP.
+    used = {unit.qp for unit in units if unit.size == 16}
+    for qp in range(model.QP_MAX + 1):
+        if qp in used:
+            continue
+        step = 16384.0 / model.QSCALE[qp]
+        slope = max(1, min(40, round(2 * step)))
+        residual = add_noise(ramp(16, slope, -(slope // 2), 4 * slope), rng, max(1, round(step / 4)))
+        units.append(Unit("qp_sweep16_qp%d" % qp, 16, qp, 256 + 64 * qp, 0, residual, mode=0))
+
     for index, unit in enumerate(units):
         if unit.unit_id is None:
             unit.unit_id = 0x1000 + 0x11 * index
@@ -205,6 +225,18 @@ def library(rng):
 
 
 # Checks of each unit's purpose
+
+# The model counts clips of either sign. Upward dequantizer clips are counted
+# apart, because the full-scale units otherwise clip only downwards.
+def count_upward_clips(outcome):
+    qp = outcome["qp"]
+    for candidate in outcome["candidates"]:
+        candidate["clips"]["dequant_high"] = sum(
+            model.dequantize_value(level, qp, coded_block["scale"]) > 32767
+            for coded_block in candidate["blocks"]
+            for row in coded_block["levels"]
+            for level in row)
+
 
 def ties_of(outcome):
     costs = outcome["J"]
@@ -287,6 +319,7 @@ def main():
     for index, unit in enumerate(units):
         config = CONFIG_SETS[unit.config_set]
         outcome = model.cost_unit(unit.residual, unit.size, unit.qp, unit.lam, config)
+        count_upward_clips(outcome)
 
         for problem in check_purpose(unit, outcome):
             failures.append("%s: %s" % (unit.name, problem))

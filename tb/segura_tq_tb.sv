@@ -205,6 +205,7 @@ module segura_tq_tb;
   int          reset_low_cycles;
   int          reset_high_cycles;
   int          core_resets;
+  bit          reset_in_test_mode;
   bit          core_was_live;
   logic [68:0] feed_in_previous;
   int          feed_errors;
@@ -789,7 +790,10 @@ module segura_tq_tb;
     if (!core_rst_n) begin
       reset_low_cycles = reset_low_cycles + 1;
       reset_high_cycles = 0;
-      if (reset_low_cycles == 1) core_resets = core_resets + 1;
+      if (reset_low_cycles == 1) begin
+        core_resets = core_resets + 1;
+        reset_in_test_mode = test_mode;
+      end
     end else begin
       reset_high_cycles = reset_high_cycles + 1;
       reset_low_cycles = 0;
@@ -797,10 +801,16 @@ module segura_tq_tb;
 
     // The internal reset asserts up to three edges after the pin falls and
     // clears the output registers one edge later. Outputs are then 0 until 16
-    // cycles after the pin rises, and may stay 0 for a while after that.
+    // cycles after the pin rises, and may stay 0 for a while after that. In
+    // test mode the release has no stretch and follows within a few edges.
     cut = !core_rst_n && reset_low_cycles < 5;
-    quiet = (!core_rst_n && reset_low_cycles >= 5) || (core_rst_n && reset_high_cycles <= 16);
-    settling = core_rst_n && reset_high_cycles > 16 && reset_high_cycles <= 48;
+    if (reset_in_test_mode) begin
+      quiet = (!core_rst_n && reset_low_cycles >= 5) || (core_rst_n && reset_high_cycles <= 2);
+      settling = core_rst_n && reset_high_cycles > 2 && reset_high_cycles <= 8;
+    end else begin
+      quiet = (!core_rst_n && reset_low_cycles >= 5) || (core_rst_n && reset_high_cycles <= 16);
+      settling = core_rst_n && reset_high_cycles > 16 && reset_high_cycles <= 48;
+    end
     if (!core_rst_n) clear_lane_model();
 
     // feedthrough
@@ -1454,6 +1464,17 @@ module segura_tq_tb;
     queue_unit(again, GOOD, 0, 0, 1'b1);
     queue_unit(later, GOOD, 0, 0, 1'b1);
     queue_unit(last, GOOD, 0, 0, 1'b1);
+
+    // the first 16x16 unit of every QP, back to back
+    for (int qp = 0; qp <= 79; qp++) begin
+      int found;
+      found = -1;
+      for (int unit = 0; unit < unit_count && found < 0; unit++) begin
+        if (unit_field(unit, FIELD_SIZE) == 16 && unit_qp(unit) == qp) found = unit;
+      end
+      if (found < 0) fail($sformatf("case library has no 16x16 unit at QP %0d", qp));
+      queue_unit(found, GOOD, 0, 0, 1'b1);
+    end
     final_checks();
   endtask
 
@@ -1595,6 +1616,27 @@ module segura_tq_tb;
       core_rst_n = 1'b1;
       wait_core_ready();
     end
+    check_reset_values(12'hFFF);
+
+    // A test-mode reset during a unit. test_mode stays high until well past
+    // the end of the stretch, so that clearing it cannot bring the reset back.
+    set_lane(3'd5, 1'b1);
+    expect_credits(2);
+    mark = lane_headers_driven;
+    queue_unit(units[2], GOOD, 0, 0, 1'b1);
+    while (!(lane_headers_driven > mark && open_unit_beats >= 30)) @(posedge core_clk);
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    #(0.2);
+    core_rst_n = 1'b0;
+    core_wait(6);
+    @(negedge core_clk);
+    #(0.2);
+    core_rst_n = 1'b1;
+    core_wait(32);
+    @(negedge core_clk);
+    test_mode = 1'b0;
+    wait_core_ready();
     check_reset_values(12'hFFF);
 
     // traffic after the reset
@@ -1846,6 +1888,7 @@ module segura_tq_tb;
     reset_low_cycles = 0;
     reset_high_cycles = 0;
     core_resets = 0;
+    reset_in_test_mode = 1'b0;
     core_was_live = 1'b0;
     feed_in_previous = '0;
     feed_errors = 0;
@@ -1894,7 +1937,8 @@ module segura_tq_tb;
     case (test_name)
       "workload", "ties": watchdog_cycles = 250_000;
       "strips": watchdog_cycles = 400_000;
-      "backpressure", "context": watchdog_cycles = 150_000;
+      "backpressure": watchdog_cycles = 150_000;
+      "context": watchdog_cycles = 400_000;
       default: watchdog_cycles = 60_000;
     endcase
     load_cases();
