@@ -65,9 +65,8 @@ set_output_delay {*}$core_ports -min 0 $scan_outputs
 # core reset
 # core_rst_n is asynchronous at the pin and is sampled by the reset
 # synchronizer at any time, so it has no hold check. Its paths are bounded to
-# one core period. The bound also covers the paths through the test bypass mux,
-# which the timer still sees with test_mode held low. The zero input delay only
-# gives the timer a start for the bound.
+# one core period. The zero input delay only gives the timer a start for the
+# bound.
 set reset_port [get_ports core_rst_n]
 set_input_delay 0 {*}$core_ports $reset_port
 set_max_delay 1000 -ignore_clock_latency -from $reset_port

@@ -12,7 +12,7 @@ set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
 
 # Shift holds scan enable high, which also opens every clock gate. Test mode
-# routes core_rst_n straight to the internal core reset, past its synchronizer.
+# drops the core reset's release stretch.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

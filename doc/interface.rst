@@ -501,8 +501,8 @@ Core domain
 ``core_rst_n`` is asynchronous at the pin and must be held low for at least
 three ``core_clk`` cycles. The internal core reset is asserted within three
 cycles and held for at least 16 core cycles after the pin's release has been
-synchronized. With ``test_mode`` = 1 the pin drives the internal reset
-directly.
+synchronized. With ``test_mode`` = 1 the internal reset is released one
+cycle after the synchronized pin, without the 16-cycle stretch.
 
 While the core domain is in reset:
 

@@ -668,8 +668,9 @@ tester clock and are timed together. Clock gates are ICG cells behind
 ``segura_clock_gate``, one each for the forward engine, the inverse engine,
 the quantizer, the cost unit, the result unit and the register file, with
 their test enable tied to ``scan_en``. ``scan_en`` has its own buffer tree.
-With ``test_mode`` high the reset pin drives the internal core reset
-directly.
+With ``test_mode`` high the internal core reset skips the 16-cycle release
+stretch, so test patterns leave reset three cycles after the pin rises. The
+raw pin reaches only the synchronizer in either case.
 
 Floorplan
 =========

@@ -18,6 +18,9 @@ module segura_reset_sync (
   end
 
   // Release stretch
+  // Test patterns skip the stretch and leave reset one cycle after the
+  // synchronized pin. The reset stays a flop output in both cases, because
+  // the bridge synchronizes it into the fabric domain.
   always_ff @(posedge clk) begin
     if (!pin_synced) begin
       release_count <= '0;
@@ -26,11 +29,10 @@ module segura_reset_sync (
       if (release_count != 4'd15) begin
         release_count <= release_count + 4'd1;
       end
-      rst_q <= (release_count != 4'd15);
+      rst_q <= !test_mode && (release_count != 4'd15);
     end
   end
 
-  // Scan and test patterns drive the reset straight from the pin
-  assign rst = test_mode ? !rst_n_pin : rst_q;
+  assign rst = rst_q;
 
 endmodule
