@@ -145,6 +145,21 @@ foreach inst $flops {
 set fabric_flops [walk_order $fabric_flops]
 set core_flops [walk_order $core_flops]
 
+# A chain must not end on a synchronizer's first stage, and neither must the
+# fabric part, which ends at the lockup latch, whose D input is live in every
+# mode. The last flop that is no first stage moves to the end.
+proc end_off_first_stage {members what} {
+    global first_stages
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+        if {![dict exists $first_stages [[lindex $members $index] getName]]} {
+            set last [lindex $members $index]
+            return [linsert [lreplace $members $index $index] end $last]
+        }
+    }
+    error "scan_stitch: $what holds only synchronizer first stages"
+}
+set fabric_flops [end_off_first_stage $fabric_flops "the fabric part of chain 7"]
+
 set total [llength $flops]
 set chains [dict create]
 set start 0
@@ -215,16 +230,7 @@ set summary {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [dict get $chains $chain]
 
-    # A chain must not end on a synchronizer's first stage: move it one back.
-    set last [expr {[llength $members] - 1}]
-    while {$last > 0 && [dict exists $first_stages [[lindex $members end] getName]]} {
-        set tail [lindex $members end]
-        set members [linsert [lrange $members 0 end-1] end-1 $tail]
-        incr last -1
-    }
-    if {[dict exists $first_stages [[lindex $members end] getName]]} {
-        error "scan_stitch: chain $chain can only end on a synchronizer first stage"
-    }
+    set members [end_off_first_stage $members "chain $chain"]
 
     set feed [port_net scan_in\[$chain\]]
     if {$chain == $chain_count - 1 && [llength $fabric_flops]} {
