@@ -44,3 +44,83 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch between the fabric-clock and core-clock parts of scan chain 7"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
+reason = "every access is a 32-bit word access, so the byte address and the size are not used, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, taken only by the two pin flops of the reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.req"]
+gated_by = ["u_reset_sync.rst_q"]
+reason = "four-phase request level from the fabric side, two-flop synchronizer cleared by the internal core reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.ack"]
+reason = "four-phase acknowledge level from the core side, two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.rst_q"]
+reason = "internal core reset seen by the bridge, which answers ERROR while it is set"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.hold_write", "u_ahb_bridge.hold_wdata", "u_ahb_bridge.hold_addr"]
+reason = "held stable while the request is up; the core captures them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.rdata_hold"]
+reason = "held stable while the acknowledge is up; the fabric side takes it when the synchronized acknowledge rises"
+
+# coverage
+[[coverage.exclude]]
+module = "segura_cost"
+text = ["distortion <= distortion_sum[32] ? 32'hFFFF_FFFF"]
+reason = "no legal unit reaches an SSE of 2^32 - 1: each reconstructed sample stays within about one quantizer step of the 11-bit residual, so a 32x32 SSE stays below 2^31 (the largest in the case library is about 1.4e8)"
+
+[[coverage.exclude]]
+module = "segura_cost"
+text = ["cost_value <= cost_sum[32] ? 32'hFFFF_FFFF"]
+reason = "J cannot carry into bit 32, because D stays below 2^31 and (lambda x R) >> 8 stays below 2^30 even with lambda at 0xFFFF and every rate table entry at 255"
+
+[[coverage.exclude]]
+module = "segura_quantizer"
+text = ["limit_magnitude[lane] <= shifted[lane][15] ? 15'h7FFF"]
+reason = "a level never reaches 32768: |X| is at most 32768 and the largest scale is 16302, so at the smallest qshift of 14 the level is at most (32768 x 16302 + 511 x 32) >> 14 = 32604"
+
+[[coverage.exclude]]
+module = "segura_quantizer"
+text = ["default: quant_step = 14'd0;"]
+reason = "a header with QP 80 to 127 is malformed and its unit is dropped before the forward engine, so the quantizer only ever sees QP 0 to 79"
+
+[[coverage.exclude]]
+module = "segura_sequencer"
+text = ["unit_queue[0] <= (unit_push && (unit_count == 2'd1)) ? unit_push_half", "if (unit_push && (unit_count == (unit_pop ? 2'd2 : 2'd1))) begin"]
+reason = "the unit queue never holds two units: a unit waits in it only while the other half's unit still needs the forward engine or a level buffer, and that half takes a new unit only after its last decision, by which time the waiting unit has been issued"
+
+[[coverage.exclude]]
+module = "segura_transform_core"
+text = ["default: begin"]
+reason = "phase resets to IDLE and every arm of its case assigns one of the five named phases, so the three spare codes never occur"
+
+[[coverage.exclude]]
+module = "segura_transform_core"
+text = ["assign sum = clip_upper ? total[(2 + l) % OUTPUTS] : total[l];"]
+reason = "clip_upper is e_second, which is set only with four outputs a group (MACS_PER_ENGINE = 16), and the macro is built with the planned 8"
