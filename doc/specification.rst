@@ -901,8 +901,19 @@ At 54% utilization over the L, counting cells and macros::
 
   A_L = (A_cells + 6,039) / 0.54
 
-**Placeholder, replaced with the figure from the first synthesis run:**
-A_cells = (first synthesis) um2, A_L = (first synthesis) um2.
+The first synthesis at 8 multiply-accumulators per engine gave 46,035
+cells in 12,387 um2, of which the macros are 6,039 um2. After the scan swap
+the standard cells take 7,101 um2, so A_L = (7,101 + 6,039) / 0.54 = 24,330
+um2. The floorplan puts this on the site and row grid as a 219.888 x 124.200
+um die with a 54.972 x 41.580 um notch (25.0% of the width, 33.5% of the
+height), an L of 24,389 um2 inside the core margin, filled to 53.9%.
+
+The multiply-accumulator count was set from the same synthesis. One forward
+engine synthesizes to 9,943 cells at 4, 12,432 at 8 and 18,109 at 16, and the
+inverse engine is within 5% of it. At 8 the lane has 46,035 cells after
+synthesis and 51,526 after placement, clock tree and repair (taps and fill not
+counted). At 4 it would place at about 46,000 and at 16 at about 64,000, so 8
+is the value nearest the planned 50,000 placed cells, and it is the one built.
 
 The first outline of 206 x 120 um less the 52 x 40 um notch is 22,640 um2.
 At 54% it holds 12,226 um2, which leaves 6,187 um2 for standard cells. With
