@@ -36,3 +36,21 @@ define run_equivalence
 	cd $$(realpath $(2)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
 	    status=$$?; tail -5 equivalence.log; exit $$status
 endef
+
+# Four-state simulation for the checks of our own: $(1) file list, $(2) top,
+# $(3) log, $(4) more arguments. The exit status goes beside the log, where the
+# check reads it together with the bench's own verdict.
+SIMULATOR := poppy
+SIMULATION_THREADS ?= 4
+SIMULATION_BUDGET ?= 300
+
+define run_simulation
+	timeout $(SIMULATION_BUDGET) $(SIMULATOR) sim -f $(1) --top $(2) --seed 1 \
+	    --threads $(SIMULATION_THREADS) --build-threads $(SIMULATION_THREADS) $(4) > $(3) 2>&1; \
+	    echo $$? > $(3).status
+endef
+
+# the same on a netlist, whose kit cell models run without their timing
+define run_gate_simulation
+	$(call run_simulation,$(1),$(2),$(3),-nospecify $(4))
+endef
