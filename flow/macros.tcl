@@ -54,11 +54,14 @@ set columns [list \
     [list $recons $channel MY]]
 
 # The stacks hang from a multiple of 2.16 um, which lies on the row grid and on
-# the M4 track grid, so the macros' M4 pins stay on tracks.
+# the M4 track grid, so the macros' M4 pins stay on tracks. Stacked macros stand
+# 0.288 um (three M4 tracks) apart, because abutted ones put their edge pins and
+# supply shapes closer than the M4 spacing rule allows.
 lassign [notch_box] notch_x notch_bottom notch_right notch_ceiling
 set notch_top [expr {$notch_ceiling + round(1.08 * $dbu)}]
 set top [expr {[$core yMax] / round(2.16 * $dbu) * round(2.16 * $dbu)}]
 set site_width [expr {round(0.054 * $dbu)}]
+set stack_gap [expr {round(0.288 * $dbu)}]
 set x [expr {round($west_edge * $dbu)}]
 
 foreach column $columns {
@@ -67,9 +70,11 @@ foreach column $columns {
     set x [expr {($x + $site_width - 1) / $site_width * $site_width}]
     set y $top
     set width 0
+    set below 0
     foreach inst $stack {
         set master [$inst getMaster]
-        set y [expr {$y - [$master getHeight]}]
+        set y [expr {$y - [$master getHeight] - $below}]
+        set below $stack_gap
         set width [expr {max($width, [$master getWidth])}]
         $inst setOrient $orient
         $inst setLocation $x $y

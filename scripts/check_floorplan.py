@@ -372,7 +372,8 @@ def check_macros(design, masters, notch):
         for other, other_box in boxes.items():
             if other != name and overlaps(channel, other_box):
                 problems.append(f"{name} pin channel is under {MIN_CHANNEL_UM:.0f} um, {other} is in it")
-        stacked = any(other != name and other_box[1] == box[3] and other_box[0] == box[0]
+        stacked = any(other != name and 0 <= other_box[1] - box[3] <= round(1.0 * dbu)
+                      and other_box[0] == box[0]
                       for other, other_box in boxes.items())
         if not stacked and core[3] - box[3] > round(2.2 * dbu):
             problems.append(f"{name} does not hang from the north edge")
