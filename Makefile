@@ -41,20 +41,24 @@ export DESIGN_NAME := $(DESIGN)
 export RESULTS_DIR := $(RESULTS)
 export REPORTS_DIR := $(REPORTS)
 export SDC_FILE := $(SDC_FUNC)
+export SHIFT_SDC_FILE := $(SDC_SHIFT)
 export NUM_THREADS
 export PLACE_DENSITY
 
-STAGES := floorplan macros pins scan_swap power global_place scan_stitch place
+STAGES := floorplan macros pins scan_swap power global_place scan_stitch place cts global_route route final
 FLOW_COMMON := flow/libraries.tcl $(SDC_FUNC)
 
-.PHONY: all synth $(STAGES) checks equivalence early ci ci-flow clean FORCE
+.PHONY: all synth $(STAGES) timing gds image checks equivalence early ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
 
-all: place checks
+all: checks timing gds
 
 synth: $(RESULTS)/synth.v
 $(foreach stage,$(STAGES),$(eval $(stage): $(RESULTS)/$(stage).odb))
 checks: $(RESULTS)/checks.ok
+timing: $(REPORTS)/timing_figures.txt
+gds: $(RESULTS)/final.gds
+image: $(RESULTS)/final.png
 equivalence: $(RESULTS)/equivalence.ok
 
 # Content stamps
@@ -102,6 +106,53 @@ $(eval $(call layout_stage,global_place,$(RESULTS)/power.odb))
 $(eval $(call layout_stage,scan_stitch,$(RESULTS)/global_place.odb,$(RESULTS)/scan_stitch.v))
 $(eval $(call layout_stage,place,$(RESULTS)/scan_stitch.odb,$(RESULTS)/placed.def $(RESULTS)/place.v))
 
+# Stages after placement time both corners and both modes.
+LATE_COMMON := flow/corners.tcl $(SDC_SHIFT)
+$(eval $(call layout_stage,cts,$(RESULTS)/place.odb $(LATE_COMMON)))
+$(eval $(call layout_stage,global_route,$(RESULTS)/cts.odb $(LATE_COMMON)))
+$(eval $(call layout_stage,route,$(RESULTS)/global_route.odb $(LATE_COMMON)))
+$(eval $(call layout_stage,final,$(RESULTS)/route.odb $(LATE_COMMON),$(RESULTS)/final.def $(RESULTS)/final.v))
+
+# Timing after routing
+# Extracted parasitics at both corners in both modes, with the SPEF.
+$(REPORTS)/timing_figures.txt.sha256: STAMP_SETTINGS = $(VT) $(NUM_THREADS)
+$(REPORTS)/timing_figures.txt.sha256: $(RESULTS)/final.odb flow/timing.tcl $(FLOW_COMMON) $(LATE_COMMON)
+
+$(REPORTS)/timing_figures.txt $(RESULTS)/final.spef &: $(REPORTS)/timing_figures.txt.sha256
+	@date +%s > $(LOGS)/timing.start
+	$(call run_layout,flow/timing.tcl,$(LOGS)/timing.log)
+	@echo "timing $$(( $$(date +%s) - $$(cat $(LOGS)/timing.start) )) s" | tee $(REPORTS)/timing.time
+
+# GDS
+# The routed DEF is streamed with the platform's layer map, and the kit's cell
+# layouts are merged in. The SRAM and regfile macros are abstracts without a
+# layout of their own.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+vt_tag = $(patsubst %VT,%,$(1))
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+$(RESULTS)/final.gds.sha256: STAMP_SETTINGS = $(VT) $(MACROS)
+$(RESULTS)/final.gds.sha256: $(RESULTS)/final.def scripts/merge_gds.py
+
+$(RESULTS)/final.gds: $(RESULTS)/final.gds.sha256
+	@date +%s > $(LOGS)/gds.start
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(RESULTS)/final.def --top $(DESIGN) \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) \
+	    --allow-empty 'fake.*' --output $@ > $(LOGS)/gds.log 2>&1 || { tail -5 $(LOGS)/gds.log; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+	@echo "gds $$(( $$(date +%s) - $$(cat $(LOGS)/gds.start) )) s" | tee $(REPORTS)/gds.time
+
+# Picture of the routed macro for the README
+$(RESULTS)/final.png.sha256: $(RESULTS)/final.def flow/image.tcl
+
+$(RESULTS)/final.png: $(RESULTS)/final.png.sha256
+	env IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(LOGS)/image.log 2>&1 \
+	    || { tail -5 $(LOGS)/image.log; exit 1; }
+	@test -s $@
+
 # Checks after global placement
 # Constraints, macros and supply nets on the stitched global placement, then
 # the floorplan and scan targets on the floorplan and the placed design.
@@ -132,6 +183,62 @@ ci-flow: checks equivalence early
 
 ci: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Checks of our own
+# What sign-off does not measure: no control output unknown after a reset, a
+# shift through every scan chain, the core clock tree at SS and FF, and the
+# SLVT share and utilization. They read the routed design unless given
+# another netlist, DEF or SPEF.
+OWN_CHECKS := check-reset-x check-reset-x-netlist check-scan check-clock-tree check-cells
+CHECKS_DIR := $(RESULTS)/own_checks
+CHECK_NETLIST ?= $(RESULTS)/final.v
+CHECK_DEF ?= $(RESULTS)/final.def
+CHECK_SPEF ?= $(RESULTS)/final.spef
+SIM_MODELS := $(sort $(wildcard rtl/models/*.v))
+RTL_CELL_MODELS := $(sort $(wildcard tests/models/*.v))
+RESET_BENCH := tests/reset/segura_tq_reset_tb.sv
+SCAN_BENCH := tests/scan/segura_tq_scan_tb.sv
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+own-checks: $(OWN_CHECKS)
+
+check-reset-x: $(SYNTH_RTL) $(SIM_MODELS) $(RTL_CELL_MODELS) $(RESET_BENCH)
+	@rm -rf $(CHECKS_DIR)/$@ && mkdir -p $(CHECKS_DIR)/$@
+	@printf '%s\n' $^ > $(CHECKS_DIR)/$@/files.f
+	@$(call run_simulation,$(CHECKS_DIR)/$@/files.f,segura_tq_reset_tb,$(CHECKS_DIR)/$@/sim.log,+check_name=$@)
+	@python3 scripts/check_verdict.py --name $@ --log $(CHECKS_DIR)/$@/sim.log
+
+check-reset-x-netlist: $(CHECK_NETLIST) $(SIM_MODELS) $(RESET_BENCH) scripts/cell_models.py
+	@rm -rf $(CHECKS_DIR)/$@ && mkdir -p $(CHECKS_DIR)/$@
+	@python3 scripts/cell_models.py --check $@ --platform $(PLATFORM_DIR) --netlist $(CHECK_NETLIST) \
+	    --out $(CHECKS_DIR)/$@/cells.v
+	@printf '%s\n' $(CHECK_NETLIST) $(CHECKS_DIR)/$@/cells.v $(SIM_MODELS) $(RESET_BENCH) > $(CHECKS_DIR)/$@/files.f
+	@$(call run_gate_simulation,$(CHECKS_DIR)/$@/files.f,segura_tq_reset_tb,$(CHECKS_DIR)/$@/sim.log,+check_name=$@)
+	@python3 scripts/check_verdict.py --name $@ --log $(CHECKS_DIR)/$@/sim.log
+
+# The trace gives each chain's length and inversion to the bench, which
+# shifts a marker through and reports where it came out.
+check-scan: $(CHECK_NETLIST) $(SIM_MODELS) $(SCAN_BENCH) scripts/cell_models.py scripts/check_scan.py
+	@rm -rf $(CHECKS_DIR)/$@ && mkdir -p $(CHECKS_DIR)/$@
+	@python3 scripts/check_scan.py trace --netlist $(CHECK_NETLIST) --trace $(CHECKS_DIR)/$@/chains.json \
+	    --plusargs $(CHECKS_DIR)/$@/chains.args
+	@python3 scripts/cell_models.py --check $@ --platform $(PLATFORM_DIR) --netlist $(CHECK_NETLIST) \
+	    --out $(CHECKS_DIR)/$@/cells.v
+	@printf '%s\n' $(CHECK_NETLIST) $(CHECKS_DIR)/$@/cells.v $(SIM_MODELS) $(SCAN_BENCH) > $(CHECKS_DIR)/$@/files.f
+	@cat $(CHECKS_DIR)/$@/chains.args >> $(CHECKS_DIR)/$@/files.f
+	@$(call run_gate_simulation,$(CHECKS_DIR)/$@/files.f,segura_tq_scan_tb,$(CHECKS_DIR)/$@/sim.log)
+	@python3 scripts/check_scan.py verdict --trace $(CHECKS_DIR)/$@/chains.json --log $(CHECKS_DIR)/$@/sim.log
+
+check-clock-tree: $(CHECK_DEF) $(CHECK_SPEF) $(SDC_FUNC) scripts/check_clock_tree.tcl
+	@rm -rf $(CHECKS_DIR)/$@ && mkdir -p $(CHECKS_DIR)/$@
+	@env CLOCK_TREE_DEF=$(CHECK_DEF) CLOCK_TREE_SPEF=$(CHECK_SPEF) timeout 600 \
+	    openroad -no_init -threads 4 -exit scripts/check_clock_tree.tcl > $(CHECKS_DIR)/$@/sta.log 2>&1; \
+	    echo $$? > $(CHECKS_DIR)/$@/sta.log.status
+	@python3 scripts/check_verdict.py --name $@ --log $(CHECKS_DIR)/$@/sta.log
+
+check-cells: $(CHECK_DEF) scripts/check_cells.py
+	@python3 scripts/check_cells.py --platform $(PLATFORM_DIR) --def $(CHECK_DEF)
 
 clean:
 	rm -rf $(RESULTS)
