@@ -48,7 +48,7 @@ export PLACE_DENSITY
 STAGES := floorplan macros pins scan_swap power global_place scan_stitch place cts global_route route final
 FLOW_COMMON := flow/libraries.tcl $(SDC_FUNC)
 
-.PHONY: all synth $(STAGES) timing gds image checks equivalence early ci ci-flow clean FORCE
+.PHONY: all synth $(STAGES) timing gds image checks equivalence early ci ci-flow ci-signoff signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: checks timing gds
@@ -181,8 +181,32 @@ early: $(RESULTS)/placed.def
 
 ci-flow: checks equivalence early
 
-ci: ci-flow
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+# CI runs every step, even after a failure, and ends with one count.
+CI_STEPS := ci-signoff checks equivalence early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step failed"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# The whole sign-off from a clean build: every stage to the GDS, the sign-off
+# command and the checks of our own.
+signoff:
+	rm -rf $(RESULTS)
+	$(MAKE) --no-print-directory all image
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 # Checks of our own
 # What sign-off does not measure: no control output unknown after a reset, a
