@@ -1,0 +1,101 @@
+====
+Runs
+====
+
+Each row is one run of the flow on the design as it stood at the commit
+named. Setup is the worst slack at SS in func mode and hold the worst at FF,
+both with extracted parasitics after routing (ideal clocks at placement).
+DRC is the router's count of markers, and area is the standard-cell area
+without fill, taps or macros. The records beside this file give the runs
+that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - place-1
+     - 8300c99
+     - detailed placement
+     - +40.9
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 7,101 (after scan swap)
+   * - route-1
+     - 8300c99 and the first back-end stages
+     - routed, sign-off groups
+     - sign-off could not read the SPEF
+     - 0
+     - +5.5
+     - 0
+     - 2
+     - 7,420
+   * - route-5
+     - 8300c99 and the back-end stages of 487a9e3
+     - routed, sign-off groups
+     - +35.3 (sign-off)
+     - 0
+     - +5.7 (sign-off)
+     - 0
+     - 2
+     - 7,427
+   * - logic-1
+     - 22dec5d
+     - routed, logic groups
+     - not run
+     - not run
+     - not run
+     - 0
+     - 2
+     - 7,420
+   * - route-6
+     - 487a9e3 with the SRAM stack gap
+     - GDS
+     - +31.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 7,430
+   * - route-7
+     - 668dd9a
+     - GDS
+     - +24.8
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 7,440
+
+   * - full-1
+     - 487a9e3
+     - whole sign-off run
+     - +33.1
+     - 0
+     - +8.8
+     - 0
+     - 2
+     - 7,433
+   * - full-2
+     - 668dd9a
+     - whole sign-off run, SIGNOFF PASS
+     - +33.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 7,440
+
+Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
+(logic-1), ``signoff_first.rst`` (full-1) and ``signoff_pass.rst`` (full-2).
+``signoff.csv`` holds the main figures of full-2, written by the sign-off
+command's ``--record``; later runs are held to them within 2%.
