@@ -95,6 +95,16 @@ that decided something.
      - 0
      - 7,440
 
+   * - full-3
+     - 89e8cd5 (layout of 668dd9a)
+     - whole sign-off run in the repository, SIGNOFF PASS
+     - +33.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 7,440
+
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1) and ``signoff_pass.rst`` (full-2).
 ``signoff.csv`` holds the main figures of full-2, written by the sign-off

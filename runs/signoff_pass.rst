@@ -48,3 +48,7 @@ them; the macros have typical-only views, so their paths, power and IR are
 estimates; hold at FF is +5.7 ps, which the level above can erode by a few
 picoseconds; the drop of 1.71% leaves 0.29% of the rail for the level above
 against the 1% allotted in the specification.
+
+Full-3 repeated the run in the repository itself, on the same layout and
+the committed figures of ``signoff.csv``, with the lock compared. It ended
+in SIGNOFF PASS with the same figures.

@@ -8,7 +8,7 @@ The picture is the routed macro (219.9 x 124.2 um, supply straps hidden). The te
 
 ## Status
 
-The whole run of the `signoff` command on the routed layout of commit 668dd9a (full-2, both modes, SS, TT and FF) ended in **SIGNOFF PASS** with 27 checks passed. That run was made in a copy of the checkout with no lock folder beside it, so its lock check was not applicable; the lock check passes in CI on every landing. The in-repository run that repeats it with the lock is recorded in `runs/` when it has finished. `signoff/pending` and `tb/pending` list nothing.
+The macro is signed off: the whole run of the `signoff` command in this repository on the routed layout of commit 668dd9a (full-3, both modes, SS, TT and FF, with the lock compared) ended in **SIGNOFF PASS**, as did full-2 on the same layout in a scratch copy. `signoff/pending` and `tb/pending` list nothing.
 
 The RTL is frozen at commit f357b20: later RTL changes need a reason from a report, a review or a failing test, named in the commit message.
 
