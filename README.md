@@ -8,7 +8,7 @@ The picture is the routed macro (219.9 x 124.2 um, supply straps hidden). The te
 
 ## Status
 
-The macro is signed off: the whole run of the `signoff` command in this repository on the routed layout of commit 668dd9a (full-3, both modes, SS, TT and FF, with the lock compared) ended in **SIGNOFF PASS**, as did full-2 on the same layout in a scratch copy. `signoff/pending` and `tb/pending` list nothing.
+The macro is signed off: the whole run of the `signoff` command in this repository on the routed layout of commit 668dd9a (full-3, both modes, SS, TT and FF, with the lock compared) ended in **SIGNOFF PASS**, as did full-2 on the same layout in a scratch copy. `tb/pending`, the list of open items, is empty.
 
 The RTL is frozen at commit f357b20: later RTL changes need a reason from a report, a review or a failing test, named in the commit message.
 
@@ -79,5 +79,5 @@ make own-checks  # reset, scan, clock-tree and cell checks of our own
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the layout scripts, one per stage |
 | `scripts/` | our own checks and generators |
-| `signoff/` | the sign-off configuration, the locked limits and the list of open items |
+| `signoff/` | the sign-off configuration and the locked limits (open items are listed in `tb/pending`) |
 | `tools/` | everything that names a tool: commands, the synthesis script, versions |
