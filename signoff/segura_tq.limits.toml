@@ -109,3 +109,9 @@ max = 28350
 figure = "unit16_cycles_at_8"
 value = "bench_unit16_cycles * bench_macs_per_engine / 8"
 max = 3570
+
+# outline frozen with the RTL: the L of 54% starting utilization on its
+# bounding box, 219.888 x 124.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 27311
