@@ -74,24 +74,25 @@ module segura_sequencer (
   output logic               register_clock_enable
 );
 
-  // Units in arrival order. A half is queued once when its context turns ready and is not
-  // queued again until the context has been released.
+  // One unit waits for the forward engine. A half is taken once when its context turns ready
+  // and is not taken again until the context has been released. A half that turns ready while
+  // another unit waits stays pending until that unit is issued, so arrival order is kept.
   logic [1:0] unit_taken;
   logic [1:0] unit_arrival;
   logic       unit_push;
   logic       unit_push_half;
   logic       unit_pop;
-  logic [1:0] unit_queue;
-  logic [1:0] unit_count;
+  logic       unit_waiting;
+  logic       unit_waiting_half;
 
   assign unit_arrival = ctx_ready & ~unit_taken;
-  assign unit_push = |unit_arrival;
+  assign unit_push = (|unit_arrival) && (!unit_waiting || unit_pop);
   assign unit_push_half = !unit_arrival[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       unit_taken <= '0;
-      unit_count <= '0;
+      unit_waiting <= 1'b0;
     end else begin
       for (int half = 0; half < 2; half++) begin
         if (!ctx_ready[half]) begin
@@ -100,18 +101,13 @@ module segura_sequencer (
           unit_taken[half] <= 1'b1;
         end
       end
-      unit_count <= unit_count + {1'b0, unit_push} - {1'b0, unit_pop};
+      unit_waiting <= unit_push || (unit_waiting && !unit_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (unit_pop) begin
-      unit_queue[0] <= (unit_push && (unit_count == 2'd1)) ? unit_push_half : unit_queue[1];
-    end else if (unit_push && (unit_count == 2'd0)) begin
-      unit_queue[0] <= unit_push_half;
-    end
-    if (unit_push && (unit_count == (unit_pop ? 2'd2 : 2'd1))) begin
-      unit_queue[1] <= unit_push_half;
+    if (unit_push) begin
+      unit_waiting_half <= unit_push_half;
     end
   end
 
@@ -160,7 +156,7 @@ module segura_sequencer (
   assign forward_ready = !forward_busy || forward_done;
   assign continue_strip = forward_active && !forward_last_strip;
   assign next_candidate = forward_active && forward_last_strip;
-  assign new_unit = !forward_active && (unit_count != 2'd0);
+  assign new_unit = !forward_active && unit_waiting;
   assign forward_issue = forward_ready && (continue_strip || ((next_candidate || new_unit) && level_free));
   assign candidate_push = forward_issue && !continue_strip;
   assign unit_pop = forward_issue && new_unit;
@@ -197,7 +193,7 @@ module segura_sequencer (
         forward_strip <= issue_strip;
         forward_last_strip <= issue_last;
         if (new_unit) begin
-          forward_half <= unit_queue[0];
+          forward_half <= unit_waiting_half;
         end
         if (candidate_push) begin
           forward_level_index <= level_free_index;
@@ -225,7 +221,7 @@ module segura_sequencer (
 
   always_ff @(posedge clk) begin
     if (candidate_push) begin
-      candidate_half[candidate_write_pointer] <= new_unit ? unit_queue[0] : forward_half;
+      candidate_half[candidate_write_pointer] <= new_unit ? unit_waiting_half : forward_half;
       candidate_mode[candidate_write_pointer] <= issue_mode;
       candidate_level[candidate_write_pointer] <= level_free_index;
     end

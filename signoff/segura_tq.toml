@@ -111,11 +111,6 @@ text = ["default: quant_step = 14'd0;"]
 reason = "a header with QP 80 to 127 is malformed and its unit is dropped before the forward engine, so the quantizer only ever sees QP 0 to 79"
 
 [[coverage.exclude]]
-module = "segura_sequencer"
-text = ["unit_queue[0] <= (unit_push && (unit_count == 2'd1)) ? unit_push_half", "if (unit_push && (unit_count == (unit_pop ? 2'd2 : 2'd1))) begin"]
-reason = "the unit queue never holds two units: a unit waits in it only while the other half's unit still needs the forward engine or a level buffer, and that half takes a new unit only after its last decision, by which time the waiting unit has been issued"
-
-[[coverage.exclude]]
 module = "segura_transform_core"
 text = ["default: begin"]
 reason = "phase resets to IDLE and every arm of its case assigns one of the five named phases, so the three spare codes never occur"
