@@ -349,9 +349,9 @@ Transfers
 A transfer is taken in an address phase with ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` all 1 (NONSEQ or SEQ). SEQ transfers are served one by one
 like NONSEQ. The slave then inserts wait states (``ahb_hreadyout`` = 0) while
-the access crosses to the core domain and back. Their number is a few fabric
-cycles and is not fixed, so a testbench must not count them. The access ends
-with OKAY, or with ERROR as described below.
+the access crosses to the core domain and back. Their number is bounded as
+given under Wait states below, and it is the same for reads and writes. The
+access ends with OKAY, or with ERROR as described below.
 
 Only word accesses are supported. ``ahb_haddr[1:0]`` and ``ahb_hsize`` are
 ignored, so a narrow write writes all 32 bits of ``ahb_hwdata`` to the word
@@ -384,6 +384,57 @@ progress, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
 
 Each access completes in the core domain before it is answered, so a read
 that follows a write to the same register returns the written value.
+
+Wait states
+-----------
+
+When the slave has been idle for a while, the bridge raises its request to
+the core at the first fabric edge of the data phase. The request passes a
+two-flop synchronizer, and the register file takes the access on the third
+core edge after the request and writes or reads the register on the fourth.
+The acknowledge rises on the fifth core edge. It passes a two-flop
+synchronizer on the fabric side, and ``ahb_hreadyout`` rises one fabric edge
+later. Because the fifth core edge comes 4 to 5 ns after the request, the
+acknowledge is taken by the second fabric edge after the request, and an
+access has 5 wait states. Counting the fabric edges of the data phase from 1,
+the request rises at edge 1, the acknowledge is taken at edge 3 and seen at
+edge 4, ``ahb_hreadyout`` rises at edge 5, and the master samples it high at
+edge 6. Since the clocks are asynchronous, a core edge can meet a fabric
+edge, and an acknowledge that changes in the synchronizer's setup and hold
+window can be taken one cycle later, which adds one wait state.
+
+Before it raises a new request, the bridge waits until it has seen the
+acknowledge of the previous access low for three fabric cycles. The core
+lowers its acknowledge two to three core cycles after the request falls, so
+the next request can rise no earlier than 5 or 6 fabric cycles after the
+previous access completed. An access that comes sooner waits longer.
+
+The table counts the fabric cycles with ``ahb_hreadyout`` low in the data
+phase of an access that ends with OKAY, against the number n of fabric cycles
+that the slave was idle before the address phase. n counts from the fabric
+edge at which the previous NONSEQ or SEQ transfer to this slave completed,
+with OKAY or ERROR, or from the first edge after a fabric reset, whichever is
+later, to the edge that samples the address phase. A transfer that follows
+the previous one at once has n = 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - idle cycles before the address phase
+     - wait states
+   * - n of 5 or more
+     - 5 or 6
+   * - n of 0 to 4
+     - 5 to 11 - n
+
+For example, a write issued in the cycle after the previous access completed
+(n = 1) gets 8 or 9 wait states, or 10 when its acknowledge is taken late.
+After a fabric reset the first access waits for the acknowledge in the same
+way, so an access in the first cycle after the reset gets 7 to 11.
+
+The bounds hold for the 1.0 ns core period and the 2.5 ns fabric period. An
+ERROR response takes the two cycles given above.
 
 Register map
 ------------
@@ -481,13 +532,39 @@ transferred. The counters are cleared only by a core reset.
 Register writes and units
 -------------------------
 
-CONFIG.enable acts at once on credit sending. QUANT_OFFSET, ESCAPE, CBF_COST
-and RATE_TABLE are copied into the half's unit context when a header takes
-the half, so a write during a unit takes effect from the next header on and
-never changes a unit in progress. When a write completes in the same core
-cycle in which a header is taken, whether that unit gets the old or the new
-value is free. A read of a counter or of STATUS in the cycle in which
-it changes returns either the old or the new value.
+CONFIG.enable acts at once on credit sending, and a write takes effect in
+the core before the slave answers it on the bus. A write that sets
+CONFIG.enable while a half is free and uncredited raises ``feed_credit`` for
+that half at the fifth core edge after the request, the edge at which the
+acknowledge rises (see Wait states). The write completes five fabric cycles
+after its request, or six when the acknowledge is taken late, so the first
+credit rises a fixed time before the fabric edge at which the write
+completes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - first ``feed_credit`` rise before the write completes
+   * - acknowledge taken by the second fabric edge
+     - 7.5 to 8.5 ns
+   * - acknowledge taken one fabric cycle late
+     - 10 to 11 ns
+
+Each window holds exactly one core edge. For example, a lane enabled after
+reset with both halves free sends its first credit about 8 ns, or 8 core
+cycles, before the slave answers the write, and the second one in the next
+cycle. No credit comes earlier, and none is sent at that edge when
+CONFIG.enable was already set or no half is free and uncredited.
+
+QUANT_OFFSET, ESCAPE, CBF_COST and RATE_TABLE are copied into the half's
+unit context when a header takes the half, so a write during a unit takes
+effect from the next header on and never changes a unit in progress. When a
+write completes in the same core cycle in which a header is taken, whether
+that unit gets the old or the new value is free. A read of a counter or of
+STATUS in the cycle in which it changes returns either the old or the new
+value.
 
 Reset
 =====

@@ -58,6 +58,14 @@ module segura_tq_tb;
   localparam int XFER_LIMIT = 8;
   localparam int AHB_WAIT_LIMIT = 200;
 
+  // Interface bounds at the 1.0 ns core and 2.5 ns fabric periods
+  localparam int WAIT_MIN = 5;
+  localparam int WAIT_MAX_IDLE = 6;
+  localparam int WAIT_MAX_BUSY = 11;
+  localparam int IDLE_CYCLES = 5;
+  localparam real CORE_PERIOD_MIN = 0.625;
+  localparam real CORE_PERIOD_MAX = 1.0;
+
   // Checker limits
   localparam int ERROR_LIMIT = 20;
   localparam int CREDIT_GRACE = 32;
@@ -253,6 +261,11 @@ module segura_tq_tb;
   logic [31:0] xfer_rdata [XFER_LIMIT];
   int          xfer_resp [XFER_LIMIT];
   int          xfer_waits [XFER_LIMIT];
+  realtime     xfer_address_time [XFER_LIMIT];
+  realtime     xfer_done_time [XFER_LIMIT];
+  realtime     ahb_idle_start;
+  bit          credit_watch;
+  realtime     first_credit_edge;
 
   assign ahb_hready = ahb_data_ours ? ahb_hreadyout : other_ready;
 
@@ -686,6 +699,7 @@ module segura_tq_tb;
   function automatic void check_credit();
     if (feed_credit === 1'b1) begin
       if (!credits_allowed) fail("feed_credit pulse while the lane is disabled");
+      if (credit_watch && first_credit_edge < 0.0) first_credit_edge = $realtime + SAMPLE_LEAD - core_period;
       credits_held = credits_held + 1;
       if (credits_held > 2) fail($sformatf("sender holds %0d credits for two halves", credits_held));
     end else if (feed_credit !== 1'b0) begin
@@ -856,6 +870,7 @@ module segura_tq_tb;
     if (!ahb_hresetn) begin
       fabric_reset_cycles = fabric_reset_cycles + 1;
     end else begin
+      if (fabric_reset_cycles != 0) ahb_idle_start = $realtime;
       fabric_reset_cycles = 0;
     end
     if (fabric_reset_cycles >= 2) begin
@@ -879,6 +894,23 @@ module segura_tq_tb;
     error_first = ahb_hresetn && ahb_data_ours && ahb_data_trans[1]
                   && ahb_hresp === 1'b1 && ahb_hreadyout === 1'b0;
   end
+
+  // The bridge raises its request only after the previous acknowledge has
+  // been low for three cycles, so the bound depends on how long the slave
+  // has been idle since its last transfer or a fabric reset.
+  function automatic void check_wait_states(input int index);
+    int idle_cycles;
+    int longest;
+    string kind;
+    kind = "read";
+    if (xfer_write[index]) kind = "write";
+    idle_cycles = $rtoi((xfer_address_time[index] - ahb_idle_start) / fabric_period + 0.5);
+    longest = idle_cycles >= IDLE_CYCLES ? WAIT_MAX_IDLE : WAIT_MAX_BUSY - idle_cycles;
+    if (xfer_waits[index] < WAIT_MIN || xfer_waits[index] > longest) begin
+      fail($sformatf("%s of %03h took %0d wait states after %0d idle fabric cycles, expected %0d to %0d",
+                     kind, xfer_addr[index], xfer_waits[index], idle_cycles, WAIT_MIN, longest));
+    end
+  endfunction
 
   function automatic void ahb_drive_address(input int index);
     ahb_hsel = xfer_sel[index];
@@ -952,7 +984,12 @@ module segura_tq_tb;
         if (bus_ready) begin
           xfer_rdata[data_index] = ahb_hrdata;
           xfer_resp[data_index] = ahb_hresp === 1'b1 ? ERROR : OKAY;
+          xfer_done_time[data_index] = $realtime + SAMPLE_LEAD;
           completed = completed + 1;
+          if (xfer_sel[data_index] && xfer_trans[data_index][1]) begin
+            if (xfer_resp[data_index] == OKAY) check_wait_states(data_index);
+            ahb_idle_start = $realtime;
+          end
         end else begin
           xfer_waits[data_index] = xfer_waits[data_index] + 1;
           if (xfer_waits[data_index] > AHB_WAIT_LIMIT) begin
@@ -962,6 +999,8 @@ module segura_tq_tb;
           end
         end
       end
+
+      if (bus_ready && address_index < xfer_count) xfer_address_time[address_index] = $realtime;
 
       @(negedge fabric_clk);
       if (bus_ready) begin
@@ -1133,13 +1172,64 @@ module segura_tq_tb;
   // Other-lane beats avoid both ids until the caller clears the old one,
   // because the lane may still hold the old id for a unit in progress.
   task automatic set_lane(input logic [2:0] lane, input bit enable);
+    logic [31:0] value;
+    bit waking;
+    bit credit_due;
+    int response;
+    realtime completion;
+
     tag_avoid_mask = tag_avoid_mask | (8'h01 << lane);
+    value = {21'h0, lane, 7'h0, enable};
+    waking = enable && !lane_enabled;
+    credit_due = waking && credits_held + lane_units < 2;
     if (enable) credits_allowed = 1'b1;
-    reg_write(REG_CONFIG, {21'h0, lane, 7'h0, enable});
+    first_credit_edge = -1.0;
+    credit_watch = waking;
+
+    ahb_acquire();
+    xfer_count = 1;
+    xfer_set(0, 1'b1, TRANS_NONSEQ, 1'b1, REG_CONFIG, SIZE_WORD, value);
+    ahb_call(1'b0);
+    response = xfer_resp[0];
+    completion = xfer_done_time[0];
+    ahb_release();
+
+    credit_watch = 1'b0;
+    if (response != OKAY) begin
+      fail($sformatf("write of %08h to CONFIG answered %s", value, response_name(response)));
+    end else if (waking) begin
+      check_enable_credit(completion, credit_due);
+    end
     if (!enable) credits_allowed = 1'b0;
     lane_enabled = enable;
     lane_tag = lane;
   endtask
+
+  // The first credit rises with the core's acknowledge, and the write
+  // completes five fabric cycles after its request, so the credit leads the
+  // completion by a fixed window. The later window is for an acknowledge
+  // that the fabric synchronizer takes one cycle late.
+  function automatic void check_enable_credit(input realtime completion, input bit due);
+    realtime lead;
+    realtime earliest;
+    realtime latest;
+    realtime late_earliest;
+    realtime late_latest;
+    earliest = 5.0 * fabric_period - 5.0 * core_period;
+    latest = 5.0 * fabric_period - 4.0 * core_period;
+    late_earliest = earliest + fabric_period;
+    late_latest = latest + fabric_period;
+    if (first_credit_edge < 0.0) begin
+      if (due) fail("no credit before the ENABLE write completed, with a free uncredited half");
+      return;
+    end
+    lead = completion - first_credit_edge;
+    if (lead >= late_latest || (due && lead < earliest)
+        || (lead >= latest && lead < late_earliest)) begin
+      fail($sformatf("first credit rose %0.2f ns before the ENABLE write completed, expected %0.1f to %0.1f ns or %0.1f to %0.1f ns",
+                     lead, earliest, latest, late_earliest, late_latest));
+    end
+  endfunction
 
   task automatic expect_credits(input int count);
     core_wait(48);
@@ -1907,6 +1997,9 @@ module segura_tq_tb;
     fabric_armed = 1'b0;
     error_first = 1'b0;
     xfer_count = 0;
+    ahb_idle_start = 0.0;
+    credit_watch = 1'b0;
+    first_credit_edge = -1.0;
     clear_lane_model();
 
     core_rst_n = 1'b0;
@@ -1945,6 +2038,10 @@ module segura_tq_tb;
 
     // both domains start in reset; the fabric reset leaves on a falling edge
     repeat (24) @(negedge core_clk);
+    if (core_period < CORE_PERIOD_MIN || core_period > CORE_PERIOD_MAX) begin
+      fail($sformatf("the interface bounds hold for a core period of %0.3f to %0.1f ns, not %0.3f ns",
+                     CORE_PERIOD_MIN, CORE_PERIOD_MAX, core_period));
+    end
     #(0.2);
     core_rst_n = 1'b1;
     @(negedge fabric_clk);
