@@ -24,6 +24,60 @@ def strip_scan_outputs(text):
     return text
 
 
+# Kinds of finding that gatesyn ref writes. Those refused leave the RTL open
+# to a value that the proof could not pin down.
+FINDING_KINDS = {
+    "wire", "memory", "module", "file", "box", "x", "z", "undriven", "init", "latch", "async",
+    "full_case", "parallel_case", "case_equality", "timing", "checks", "library", "warning", "stop",
+}
+REFUSED_KINDS = {"z", "undriven", "full_case", "parallel_case", "stop"}
+X_LITERAL = re.compile(r"\d+'[bh][0-9a-fA-F_xXzZ]*[xXzZ][0-9a-fA-F_xXzZ]*")
+PMUX_DEFAULT = re.compile(r"\.A\(\d+'b[xX]+\)")
+
+
+def x_outside_defaults(reference):
+    """Cells of the reference that hold an x or z anywhere but the default of a $pmux."""
+    cells = []
+    for statement in reference.split(";"):
+        if not X_LITERAL.search(statement):
+            continue
+        rest = PMUX_DEFAULT.sub("", statement, count=1)
+        if re.search(r"\\\$pmux\b", statement) and not X_LITERAL.search(rest):
+            continue
+        name = re.search(r"\)\s*(\S+)\s*\(\s*\.", statement)
+        cells.append(name.group(1) if name else " ".join(statement.split())[:80])
+    return cells
+
+
+def check_findings(findings_path, reference_path, top, expected_defaults):
+    """Refuse a reference whose findings leave an x that the proof could read."""
+    lines = [line.split(maxsplit=1) for line in findings_path.read_text().splitlines() if line.strip()]
+    if not lines:
+        raise ValueError(f"{findings_path} is empty")
+    unknown = [" ".join(line) for line in lines if line[0] not in FINDING_KINDS]
+    if unknown:
+        raise ValueError(f"unknown finding of the reference: {unknown[0]}")
+    refused = [" ".join(line) for line in lines if line[0] in REFUSED_KINDS]
+    refused += [" ".join(line) for line in lines if line[0] == "x" and line[1:] != [f"Const in {top}"]]
+    if refused:
+        raise ValueError("the reference has " + "; ".join(refused) + ", which must be removed from the RTL")
+
+    # Where branches exclude one another, the reference writes a register's hold
+    # as a $pmux with an x default, which the proof covers for any value. A 'x
+    # default arm takes the same shape, so their count is held to the reviewed
+    # one rather than left to a proof that would run out of budget on it.
+    reference = reference_path.read_text()
+    outside = x_outside_defaults(reference)
+    if outside:
+        raise ValueError(f"the reference has x outside a $pmux default, in {', '.join(outside[:5])}, "
+                         "which must be removed from the RTL")
+    defaults = len(PMUX_DEFAULT.findall(reference))
+    if defaults != expected_defaults:
+        raise ValueError(f"the reference has {defaults} x defaults of $pmux cells where {expected_defaults} "
+                         "were reviewed as register holds, so look for an x of the RTL")
+    return defaults
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -35,6 +89,7 @@ def main():
     parser.add_argument("--resets", nargs="+", required=True, help="PORT=LEVEL in reset")
     parser.add_argument("--reset-cycles", type=int, default=8)
     parser.add_argument("--findings", required=True, help="findings of gatesyn ref")
+    parser.add_argument("--x-defaults", type=int, required=True, help="x defaults of $pmux cells reviewed as holds")
     parser.add_argument("--budget", type=int, default=1800)
     parser.add_argument("--threads", type=int, default=8)
     parser.add_argument("--work", required=True)
@@ -54,14 +109,9 @@ def main():
     shutil.rmtree(hints, ignore_errors=True)
     shutil.copytree(pathlib.Path(args.hints).resolve(), hints)
 
-    # An x of the RTL (an index past the end of an array, say) lets the netlist
-    # take any value there only under dont_care, which the tool asks for when
-    # its findings name one. The pass line then says so.
-    kinds = {line.split()[0] for line in pathlib.Path(args.findings).read_text().splitlines() if line.strip()}
-    loose = sorted(kinds & {"x", "undriven", "full_case", "parallel_case"})
-    golden_x = "dont_care" if loose else "free"
-    if loose:
-        print(f"equivalence_job: the reference has {', '.join(loose)}, so golden_x is dont_care")
+    defaults = check_findings(pathlib.Path(args.findings), pathlib.Path(args.reference), args.top, args.x_defaults)
+    print(f"equivalence_job: {defaults} x defaults of $pmux cells in the reference, as reviewed, "
+          "proved for every value under golden_x: free")
 
     libs = ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in args.libs)
     resets = ", ".join(f"{port}: {level}" for port, level in (item.split("=") for item in args.resets))
@@ -74,7 +124,7 @@ def main():
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: [{libs}]",
         "mode: replace",
-        f"golden_x: {golden_x}",
+        "golden_x: free",
         "coarse_cells: true",
         f"clock: [{clocks}]",
         "control_rule: off",

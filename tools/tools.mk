@@ -5,6 +5,11 @@ LAYOUT_TOOL := laypnr
 EQUIVALENCE_TOOL := eqcheck
 EQUIVALENCE_BUDGET ?= 1800
 
+# Register holds that gatesyn ref writes as a $pmux with an x default. Each
+# was traced to an if chain or case of exclusive branches in the RTL, whose
+# enable is off whenever the default is taken.
+EQUIVALENCE_X_DEFAULTS := 41
+
 # synthesis: $(1) netlist, $(2) stages folder, $(3) reports folder, $(4) log
 define run_synthesis
 	env SYNTH_TOP=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="$(VT)" SYNTH_MACROS="$(MACROS)" \
@@ -17,6 +22,16 @@ endef
 # one layout stage: $(1) script, $(2) log
 define run_layout
 	$(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { grep -h "Error\|ERROR\|FAIL" $(2) | tail -20; exit 1; }
+endef
+
+# Timing of the routed layout for the checks of our own: $(1) script, $(2)
+# log. The exit status goes beside the log, where the check reads it.
+LAYOUT_CHECK_THREADS ?= 4
+LAYOUT_CHECK_BUDGET ?= 600
+
+define run_layout_check
+	timeout $(LAYOUT_CHECK_BUDGET) $(LAYOUT_TOOL) -no_init -threads $(LAYOUT_CHECK_THREADS) -exit $(1) > $(2) 2>&1; \
+	    echo $$? > $(2).status
 endef
 
 # equivalence of the last netlist with the RTL: $(1) netlist, $(2) work folder
@@ -32,7 +47,7 @@ define run_equivalence
 	python3 tools/equivalence_job.py --netlist $(1) --reference $(2)/inputs/reference.v \
 	    --hints $(RESULTS)/synth_stages --libs $(EQUIVALENCE_LIBS) --top $(DESIGN) \
 	    --clocks core_clk fabric_clk --resets core_rst_n=0 ahb_hresetn=0 --findings $(2)/reference_findings.txt \
-	    --budget $(EQUIVALENCE_BUDGET) --threads $(NUM_THREADS) --work $(2)
+	    --x-defaults $(EQUIVALENCE_X_DEFAULTS) --budget $(EQUIVALENCE_BUDGET) --threads $(NUM_THREADS) --work $(2)
 	cd $$(realpath $(2)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
 	    status=$$?; tail -5 equivalence.log; exit $$status
 endef
