@@ -48,7 +48,7 @@ export PLACE_DENSITY
 STAGES := floorplan macros pins scan_swap power global_place scan_stitch place cts global_route route final
 FLOW_COMMON := flow/libraries.tcl $(SDC_FUNC)
 
-.PHONY: all synth $(STAGES) timing gds image checks equivalence early ci ci-flow ci-signoff signoff clean FORCE
+.PHONY: all synth $(STAGES) timing paths gds image pictures checks equivalence early ci ci-flow ci-signoff signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: checks timing gds
@@ -57,8 +57,10 @@ synth: $(RESULTS)/synth.v
 $(foreach stage,$(STAGES),$(eval $(stage): $(RESULTS)/$(stage).odb))
 checks: $(RESULTS)/checks.ok
 timing: $(REPORTS)/timing_figures.txt
+paths: $(REPORTS)/worst_paths.txt
 gds: $(RESULTS)/final.gds
 image: $(RESULTS)/final.png
+pictures: $(RESULTS)/final_units.png $(RESULTS)/final_clock_tree.png
 equivalence: $(RESULTS)/equivalence.ok
 
 # Content stamps
@@ -123,6 +125,19 @@ $(REPORTS)/timing_figures.txt $(RESULTS)/final.spef &: $(REPORTS)/timing_figures
 	$(call run_layout,flow/timing.tcl,$(LOGS)/timing.log)
 	@echo "timing $$(( $$(date +%s) - $$(cat $(LOGS)/timing.start) )) s" | tee $(REPORTS)/timing.time
 
+# Worst paths after routing
+# The few worst setup paths at SS and hold paths at FF of each kind, in both
+# modes, for the run records.
+PATHS_COUNT ?= 3
+
+$(REPORTS)/worst_paths.txt: $(RESULTS)/final.odb $(RESULTS)/final.spef scripts/worst_paths.tcl \
+        scripts/worst_paths.py $(FLOW_COMMON) $(LATE_COMMON)
+	@rm -rf $(REPORTS)/worst_paths && mkdir -p $(REPORTS)/worst_paths
+	PATHS_DIR=$(REPORTS)/worst_paths PATHS_SPEF=$(RESULTS)/final.spef PATHS_COUNT=$(PATHS_COUNT) \
+	    $(call run_layout,scripts/worst_paths.tcl,$(LOGS)/worst_paths.log)
+	python3 scripts/worst_paths.py --reports $(REPORTS)/worst_paths --count $(PATHS_COUNT) --output $@ \
+	    --source "$(RESULTS)/final.odb with final.spef, commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"
+
 # GDS
 # The routed DEF is streamed with the platform's layer map, and the kit's cell
 # layouts are merged in. The SRAM and regfile macros are abstracts without a
@@ -152,6 +167,27 @@ $(RESULTS)/final.png: $(RESULTS)/final.png.sha256
 	env IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(LOGS)/image.log 2>&1 \
 	    || { tail -5 $(LOGS)/image.log; exit 1; }
 	@test -s $@
+
+# Pictures of the units and of the clock tree
+# Highlights need the viewer's window, which runs offscreen here and drops
+# the exit status, so a missing picture marks a failure. The picture is then
+# written again with a palette, at about a sixth of the size.
+PICTURE_WIDTH ?= 1200
+PICTURE_BUDGET ?= 600
+
+$(RESULTS)/final_%.png.sha256: STAMP_SETTINGS = $(PICTURE_WIDTH)
+$(RESULTS)/final_units.png.sha256: $(RESULTS)/final.def flow/image_units.tcl flow/libraries.tcl scripts/palette_png.py
+$(RESULTS)/final_clock_tree.png.sha256: $(RESULTS)/final.def flow/image_clock_tree.tcl flow/libraries.tcl \
+    scripts/palette_png.py
+
+$(RESULTS)/final_%.png: $(RESULTS)/final_%.png.sha256
+	@mkdir -p $(LOGS)
+	@rm -f $(RESULTS)/final_$*_full.png
+	env IMAGE_FILE=$(RESULTS)/final_$*_full.png IMAGE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	    timeout $(PICTURE_BUDGET) openroad -gui -no_init -threads 4 flow/image_$*.tcl > $(LOGS)/image_$*.log 2>&1 || true
+	@test -s $(RESULTS)/final_$*_full.png || { grep -h "^image:" $(LOGS)/image_$*.log | tail -3; \
+	    echo "no picture written, see $(LOGS)/image_$*.log"; exit 1; }
+	python3 scripts/palette_png.py $(RESULTS)/final_$*_full.png $@
 
 # Checks after global placement
 # Constraints, macros and supply nets on the stitched global placement, then
@@ -256,10 +292,9 @@ check-scan: $(CHECK_NETLIST) $(SIM_MODELS) $(SCAN_BENCH) scripts/cell_models.py 
 
 check-clock-tree: $(CHECK_DEF) $(CHECK_SPEF) $(SDC_FUNC) scripts/check_clock_tree.tcl
 	@rm -rf $(CHECKS_DIR)/$@ && mkdir -p $(CHECKS_DIR)/$@
-	@env CLOCK_TREE_DEF=$(CHECK_DEF) CLOCK_TREE_SPEF=$(CHECK_SPEF) timeout 600 \
-	    openroad -no_init -threads 4 -exit scripts/check_clock_tree.tcl > $(CHECKS_DIR)/$@/sta.log 2>&1; \
-	    echo $$? > $(CHECKS_DIR)/$@/sta.log.status
-	@python3 scripts/check_verdict.py --name $@ --log $(CHECKS_DIR)/$@/sta.log
+	@env CLOCK_TREE_DEF=$(CHECK_DEF) CLOCK_TREE_SPEF=$(CHECK_SPEF) \
+	    $(call run_layout_check,scripts/check_clock_tree.tcl,$(CHECKS_DIR)/$@/timing.log)
+	@python3 scripts/check_verdict.py --name $@ --log $(CHECKS_DIR)/$@/timing.log
 
 check-cells: $(CHECK_DEF) scripts/check_cells.py
 	@python3 scripts/check_cells.py --platform $(PLATFORM_DIR) --def $(CHECK_DEF)
