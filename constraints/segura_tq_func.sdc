@@ -55,12 +55,19 @@ set_output_delay {*}$fabric_ports -min 0 $ahb_outputs
 # west, scan data
 # The chains are idle in this mode. Their ports get the feed budget so that the
 # scan-in pins of the flops and the last flop of each chain stay constrained.
-set scan_inputs [get_ports scan_in*]
+# Chain 7 starts with the fabric_clk flops, so scan_in[7] takes the AHB budget
+# on fabric_clk instead. On core_clk it would be a crossing, which the
+# max-delay bounds below take over and a timing model cannot carry.
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_ports -max 450 $scan_inputs
 set_input_delay {*}$core_ports -min 0 $scan_inputs
 set_output_delay {*}$core_ports -max 450 $scan_outputs
 set_output_delay {*}$core_ports -min 0 $scan_outputs
+
+set fabric_scan_input [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric_ports -max 1000 $fabric_scan_input
+set_input_delay {*}$fabric_ports -min 0 $fabric_scan_input
 
 # core reset
 # core_rst_n is asynchronous at the pin and is sampled by the reset

@@ -39,11 +39,18 @@ workload = "test=workload"
 
 # Scan ports carry no functional traffic; in func mode they get the same
 # budget as the other core-clock ports so that no endpoint is left free.
+# scan_in[7] feeds the fabric_clk flops at the head of chain 7 and takes the
+# AHB budget.
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scan_in[7]"]
+modes = ["func"]
+input_ns = [0.0, 1.0]
 
 # structure
 [[allow]]
