@@ -48,7 +48,7 @@ export PLACE_DENSITY
 STAGES := floorplan macros pins scan_swap power global_place scan_stitch place cts global_route route final
 FLOW_COMMON := flow/libraries.tcl $(SDC_FUNC)
 
-.PHONY: all synth $(STAGES) timing paths gds image pictures checks equivalence early ci ci-flow ci-signoff signoff clean FORCE
+.PHONY: all synth $(STAGES) timing paths gds image pictures views checks equivalence early ci ci-flow ci-signoff signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: checks timing gds
@@ -66,10 +66,12 @@ equivalence: $(RESULTS)/equivalence.ok
 # Content stamps
 # A stage runs again only when the content of its inputs or its settings
 # changes. Each stamp holds a sha256 of them and is rewritten only when that
-# sum differs, so its date moves only then.
+# sum differs, so its date moves only then. Files under the build folder are
+# named as under the default one, so that a copy of the folder elsewhere
+# (BUILD=/other/place) keeps its stamps and does not run the flow again.
 %.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_SETTINGS)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) | sed 's|  $(BUILD)/|  build/|'; echo '$(STAMP_SETTINGS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
@@ -189,6 +191,61 @@ $(RESULTS)/final_%.png: $(RESULTS)/final_%.png.sha256
 	    echo "no picture written, see $(LOGS)/image_$*.log"; exit 1; }
 	python3 scripts/palette_png.py $(RESULTS)/final_$*_full.png $@
 
+# Hand-off views
+# GDS, LEF abstract, netlists and the SDC of each mode, SPEF at SS, TT and FF,
+# and Liberty for each mode at each corner, all from the routed macro. Each
+# corner is written in a session of its own, which writes the functional model
+# and then the shift model. The SS session also writes the views that do not
+# depend on the corner. The views are then held to the routed DEF.
+VIEWS := $(RESULTS)/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(RESULTS)/views_$(mode).sdc)
+VIEW_COMMON := $(RESULTS)/final.odb flow/views.tcl flow/abstract.tcl flow/corners.tcl $(FLOW_COMMON) $(VIEW_SDCS) $(SDC_SHIFT)
+corner_views = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_$(1).lib) $(VIEWS)/$(DESIGN)_$(1).spef
+DESIGN_VIEWS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_phys.v \
+    $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
+
+views: $(VIEWS)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(call corner_views,$(corner))) $(DESIGN_VIEWS) \
+        $(RESULTS)/final.def scripts/check_views.py
+	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --def $(RESULTS)/final.def \
+	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) | tee $(REPORTS)/check_views.txt; exit $${PIPESTATUS[0]}
+
+# The Liberty views are written from copies of the mode SDCs whose driving
+# cell leaves out the clock ports, because a model writer can fold the clock
+# driver's delay (about 25 ps) into every arc. Ours was seen not to, so the
+# copies are a guard. The data inputs keep their driver, and a copy is
+# refused if a set_driving_cell line could still reach a clock port.
+$(RESULTS)/views_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(@D)
+	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@.new
+	@if grep '^set_driving_cell' $@.new | grep -qv -- '\[all_inputs -no_clocks\]$$'; then \
+	    echo "views: a set_driving_cell line of $< may reach a clock port"; rm $@.new; exit 1; fi
+	@mv $@.new $@
+
+define view_session
+$(RESULTS)/views_$(1).sha256: STAMP_SETTINGS = $(VT)
+$(RESULTS)/views_$(1).sha256: $(VIEW_COMMON)
+
+$(call corner_views,$(1)) $(2) &: $(RESULTS)/views_$(1).sha256
+	@mkdir -p $(VIEWS) $(REPORTS) $(LOGS)
+	@date +%s > $(LOGS)/views_$(1).start
+	VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS) VIEW_FUNC_SDC=$(RESULTS)/views_func.sdc VIEW_SHIFT_SDC=$(RESULTS)/views_shift.sdc \
+	    $$(call run_layout,flow/views.tcl,$(LOGS)/views_$(1).log)
+	@grep -h "^views:" $(LOGS)/views_$(1).log
+	@echo "views_$(1) $$$$(( $$$$(date +%s) - $$$$(cat $(LOGS)/views_$(1).start) )) s" | tee $(REPORTS)/views_$(1).time
+endef
+
+$(eval $(call view_session,ss,$(DESIGN_VIEWS)))
+$(eval $(call view_session,tt))
+$(eval $(call view_session,ff))
+
+# The GDS is the merged layout that sign-off reads, linked where the file
+# system allows it.
+$(VIEWS)/$(DESIGN).gds: $(RESULTS)/final.gds
+	@mkdir -p $(@D)
+	ln -f $< $@ 2>/dev/null || cp $< $@
+
 # Checks after global placement
 # Constraints, macros and supply nets on the stitched global placement, then
 # the floorplan and scan targets on the floorplan and the placed design.
@@ -237,19 +294,22 @@ ci-signoff:
 
 # The whole sign-off from a clean build: every stage to the GDS, the sign-off
 # command and the checks of our own.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf $(RESULTS)
-	$(MAKE) --no-print-directory all image
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	$(MAKE) --no-print-directory all image pictures paths views
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 # Checks of our own
 # What sign-off does not measure: no control output unknown after a reset, a
-# shift through every scan chain, the core clock tree at SS and FF, and the
-# SLVT share and utilization. They read the routed design unless given
-# another netlist, DEF or SPEF.
-OWN_CHECKS := check-reset-x check-reset-x-netlist check-scan check-clock-tree check-cells
+# shift through every scan chain, the core clock tree at SS and FF, the SLVT
+# share and utilization, and the hand-off views against the routed macro.
+# They read the routed design unless given another netlist, DEF or SPEF.
+OWN_CHECKS := check-reset-x check-reset-x-netlist check-scan check-clock-tree check-cells check-liberty check-abutment
 CHECKS_DIR := $(RESULTS)/own_checks
 CHECK_NETLIST ?= $(RESULTS)/final.v
 CHECK_DEF ?= $(RESULTS)/final.def
@@ -298,6 +358,52 @@ check-clock-tree: $(CHECK_DEF) $(CHECK_SPEF) $(SDC_FUNC) scripts/check_clock_tre
 
 check-cells: $(CHECK_DEF) scripts/check_cells.py
 	@python3 scripts/check_cells.py --platform $(PLATFORM_DIR) --def $(CHECK_DEF)
+
+# Hand-off views against the routed macro
+# Every port path of the Liberty models must keep the slack of the flat
+# timing within 10 ps, at each corner, the functional model in the functional
+# mode and the shift model in shift. Two copies abutted north to south must
+# meet setup at SS and hold at FF on the feed path, from the functional
+# models and flat, with their feed pins and M9 straps meeting.
+VIEWS ?= $(RESULTS)/views
+VIEW_CORNERS ?= ss tt ff
+VIEW_MODES ?= func shift
+VIEW_NETLIST = $(VIEWS)/$(DESIGN).v
+VIEW_LIBERTY = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+
+.PHONY: check-liberty check-abutment
+
+check-liberty: $(VIEW_NETLIST) $(VIEW_LIBERTY) $(VIEW_SPEF) $(SDC_FUNC) $(SDC_SHIFT) \
+        scripts/check_liberty.tcl scripts/check_liberty.py
+	@rm -rf $(CHECKS_DIR)/$@ && mkdir -p $(CHECKS_DIR)/$@
+	@python3 scripts/check_liberty.py wrapper --netlist $(VIEW_NETLIST) --top $(DESIGN) \
+	    --output $(CHECKS_DIR)/$@/boundary.v
+	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do for view in flat model; do \
+	    session=$(CHECKS_DIR)/$@/$${view}_$${corner}_$${mode}; \
+	    CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    CHECK_NETLIST=$(VIEW_NETLIST) CHECK_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
+	    CHECK_LIBERTY=$(VIEWS)/$(DESIGN)_$${mode}_$$corner.lib CHECK_WRAPPER=$(CHECKS_DIR)/$@/boundary.v \
+	    CHECK_TABLE=$$session.txt $(call run_layout_check,scripts/check_liberty.tcl,$$session.log); \
+	done; done; done
+	@python3 scripts/check_liberty.py compare --folder $(CHECKS_DIR)/$@ --corners $(VIEW_CORNERS) \
+	    --modes $(VIEW_MODES)
+
+check-abutment: $(VIEW_NETLIST) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func_ss.lib $(VIEWS)/$(DESIGN)_func_ff.lib \
+        $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef $(SDC_FUNC) \
+        scripts/check_abutment.tcl scripts/check_abutment.py scripts/check_liberty.py
+	@rm -rf $(CHECKS_DIR)/$@ && mkdir -p $(CHECKS_DIR)/$@
+	@python3 scripts/check_abutment.py prepare --netlist $(VIEW_NETLIST) --top $(DESIGN) --sdc $(SDC_FUNC) \
+	    --folder $(CHECKS_DIR)/$@
+	@for corner in ss ff; do for view in model flat; do \
+	    session=$(CHECKS_DIR)/$@/$${view}_$${corner}; \
+	    CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_PAIR=$(CHECKS_DIR)/$@/pair.v \
+	    CHECK_PAIR_SDC=$(CHECKS_DIR)/$@/pair.sdc CHECK_NETLIST=$(VIEW_NETLIST) \
+	    CHECK_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef CHECK_LIBERTY=$(VIEWS)/$(DESIGN)_func_$$corner.lib \
+	    CHECK_TABLE=$$session.txt $(call run_layout_check,scripts/check_abutment.tcl,$$session.log); \
+	done; done
+	@python3 scripts/check_abutment.py verdict --folder $(CHECKS_DIR)/$@ --lef $(VIEWS)/$(DESIGN).lef \
+	    --top $(DESIGN)
 
 clean:
 	rm -rf $(RESULTS)

@@ -98,29 +98,108 @@ chip's grid up to those pins.
 Hand-off views
 ==============
 
+``make views`` writes the views of the routed macro into ``views/`` in the
+build folder and then holds them to the routed DEF. Each corner is written in
+a layout session of its own, with only that corner's cell views loaded,
+because with several corners loaded every model takes the slow corner's
+clock-to-output. The session writes the functional model first, then drops
+the functional constraints and writes the shift model from the shift SDC.
+
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - content
    * - GDS
-     - the routed macro merged with the standard-cell layouts (the kit has
-       no layout for its SRAM macros, so those cells stay empty)
+     - ``segura_tq.gds``
+     - the merged layout that sign-off reads (the kit has no layout for its
+       SRAM macros, so those cells stay empty)
    * - LEF
-     - abstract with pins, M9 supply pins, obstructions and the notch
+     - ``segura_tq.lef``
+     - a CLASS BLOCK abstract whose SIZE is the die box (219.888 by
+       124.2 um), with every signal pin as placed, the M9 straps as the
+       ``VDD`` and ``VSS`` pins, and obstructions on every layer that the
+       macro uses
    * - Liberty
-     - timing models at SS, TT and FF, written from the routed macro with
-       extracted parasitics, one corner per session
+     - ``segura_tq_func_ss.lib``, ``_func_tt.lib``, ``_func_ff.lib``,
+       ``segura_tq_shift_ss.lib``, ``_shift_tt.lib``, ``_shift_ff.lib``
+     - timing models of each mode at each corner, written from the routed
+       macro with its extracted parasitics. The chip times mission mode with
+       the ``func`` models and scan test with the ``shift`` models.
    * - netlist
-     - the routed Verilog netlist
+     - ``segura_tq.v``, ``segura_tq_phys.v``
+     - the routed netlist without fill and tap cells, and the same with them
+       and with every supply connection, for LVS and power
    * - SPEF
+     - ``segura_tq_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics of the routed macro
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - ``segura_tq_func.sdc``, ``segura_tq_shift.sdc``
+     - the constraints of each mode, with propagated clocks and a fixed
+       reference register for the port budgets
 
-The Liberty views are written from a copy of the SDC without
-``set_driving_cell`` on ``core_clk``. The timing-model writer would otherwise
-fold the clock port's driver, about 25 ps, into every arc, and port slacks
-in the views must agree with the macro's extracted timing within 10 ps. The
-SRAM models of the kit are typical only, so every figure that rests on them
-is an estimate.
+The kit's technology LEF has no OVERLAP layer, so the abstract cannot mark
+the notch as outside the macro. Instead, each layer's obstruction is drawn as
+an L of two rectangles, the west arm over the full height and the east arm
+above the notch, and the notch is left free on every layer. A comment in the
+LEF says so. After writing, ``scripts/check_views.py`` holds the views to the
+routed DEF. It finds the SIZE equal to the die box, every pin at the DEF's
+position, layer and size, each ``feed_out`` pin at the x, layer and size of
+its ``feed_in`` twin, ``VDD`` and ``VSS`` on M9, every metal layer obstructed
+over exactly the L, nothing in the notch, and an area and a leakage in each
+Liberty model.
+
+The Liberty area is the footprint of the L (25,024 um2), since the notch is
+counted with the mode-decision block. Its leakage is the power report's total
+at that corner. The ten SRAM and regfile models give 1.29 mW of it at every
+corner, because they are typical only, so every figure that rests on them is
+an estimate. Both models of a corner carry the leakage of the functional
+mode.
+
+Each SDC holds ``scan_en`` and ``test_mode`` constant (0 in ``func``, 1 in
+``shift``), so the models give those two pins a capacitance and no arcs. The
+chip must hold them low in mission mode and high during shift. In the
+``func`` models, ``scan_in[0]`` to ``scan_in[6]`` and ``scan_out`` keep the
+arcs of the feed budget on ``core_clk`` that the functional SDC gives them.
+``scan_in[7]`` feeds the ``fabric_clk`` flops at the head of chain 7, so it
+has the AHB budget and arcs to ``fabric_clk``. The ``shift`` models time
+every port against the 100 MHz tester clock on both clock pins.
+
+The asynchronous reset ``core_rst_n`` is bounded to one core period from the
+pin to the reset synchronizer by ``set_max_delay -ignore_clock_latency``. Our
+model writer ignores that bound and writes the plain setup arc to
+``core_clk``, which subtracts the clock latency at the synchronizer. Under
+the same bound at the chip, the ``func`` model is therefore optimistic by
+that latency, about 190 ps at SS, 145 ps at TT and 120 ps at FF. The chip must
+tighten its bound on the pin by that much, or time the reset flat.
+
+The models are written from copies of the two mode SDCs without
+``set_driving_cell`` on ``core_clk`` and ``fabric_clk``. A timing-model
+writer can fold the clock port's driver, about 25 ps, into every arc, and
+port slacks in the views must agree with the macro's extracted timing within
+10 ps. On the routed baseline, SS models written with and without the driver
+agreed within 0.1 ps on every arc, so with our writer the copy is a guard.
+
+The block's derates (5% on cells and nets, 10% on the SRAMs) reach only some
+arcs. In the same comparison at SS, a model written without them differed by
+up to 34 ps in its setup and hold arcs and by 47 ps in the minimum period,
+but its clock-to-output arcs and clock latencies were the same within 0.1 ps.
+The outputs are therefore modelled without derate, and take it from the
+chip's own 5% derate on cell delays, which applies to the macro's arcs as to
+any cell.
+
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+extraction. They differ only in the last digit of a few values, because the
+extractor runs on several threads.
+
+The SDC views are the committed constraints with the sign-off port budget
+helper replaced by its result on this layout. The clocks are propagated, and
+each clock's budgets count from the register nearest its mean arrival at SS.
+On the routed baseline these files gave the flow's own worst slacks at SS in
+both modes, and at FF a setup slack 1.4 ps better than the flow's, whose
+reference register is chosen over both corners. The chip must change three
+things before it applies them to the macro in place. The clocks must be
+created at the chip's own sources, the names of pins and ports must take the
+instance path, and the port delays, drivers and loads must be replaced by
+those of the real neighbours.

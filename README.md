@@ -64,6 +64,7 @@ make ci          # the test command: CI's checks (below)
 make             # synthesis through routing, the GDS and the picture
 make signoff     # everything from a clean checkout, the whole sign-off run and our own checks
 make own-checks  # reset, scan, clock-tree and cell checks of our own
+make views       # the hand-off views of the routed macro, in build/segura_tq/views/
 ```
 
 `make ci` runs the sign-off command's lock, design, bench and mutant checks, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, open supplies, and the floorplan and scan targets), equivalence of the last netlist with the RTL, and the sign-off command's early run on the placed design. It ends with a line that counts the steps that passed and failed.
