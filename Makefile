@@ -45,10 +45,10 @@ export SHIFT_SDC_FILE := $(SDC_SHIFT)
 export NUM_THREADS
 export PLACE_DENSITY
 
-STAGES := floorplan macros pins scan_swap power global_place scan_stitch place cts global_route route final
+STAGES := floorplan macros pins scan_swap power global_place scan_stitch place cts global_route route eco final
 FLOW_COMMON := flow/libraries.tcl $(SDC_FUNC)
 
-.PHONY: all synth $(STAGES) timing paths gds image pictures views checks equivalence early ci ci-flow ci-signoff signoff clean FORCE
+.PHONY: all synth $(STAGES) timing paths power-modes gds image pictures views checks equivalence early ci ci-flow ci-signoff signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: checks timing gds
@@ -115,7 +115,11 @@ LATE_COMMON := flow/corners.tcl $(SDC_SHIFT)
 $(eval $(call layout_stage,cts,$(RESULTS)/place.odb $(LATE_COMMON)))
 $(eval $(call layout_stage,global_route,$(RESULTS)/cts.odb $(LATE_COMMON)))
 $(eval $(call layout_stage,route,$(RESULTS)/global_route.odb $(LATE_COMMON)))
-$(eval $(call layout_stage,final,$(RESULTS)/route.odb $(LATE_COMMON),$(RESULTS)/final.def $(RESULTS)/final.v))
+
+# Hold repair on the routed database with extracted parasitics, and an
+# incremental route of the nets that it touched.
+$(eval $(call layout_stage,eco,$(RESULTS)/route.odb $(LATE_COMMON)))
+$(eval $(call layout_stage,final,$(RESULTS)/eco.odb $(LATE_COMMON),$(RESULTS)/final.def $(RESULTS)/final.v))
 
 # Timing after routing
 # Extracted parasitics at both corners in both modes, with the SPEF.
@@ -139,6 +143,28 @@ $(REPORTS)/worst_paths.txt: $(RESULTS)/final.odb $(RESULTS)/final.spef scripts/w
 	    $(call run_layout,scripts/worst_paths.tcl,$(LOGS)/worst_paths.log)
 	python3 scripts/worst_paths.py --reports $(REPORTS)/worst_paths --count $(PATHS_COUNT) --output $@ \
 	    --source "$(RESULTS)/final.odb with final.spef, commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"
+
+# Power of scan shift and of an idle lane
+# Estimates at SS for the modes that the sign-off workload does not run, and
+# the slew and load at the clock ports at SS and FF. They read the routed
+# database unless given another database or SPEF.
+POWER_ODB ?= $(RESULTS)/final.odb
+POWER_SPEF ?= $(RESULTS)/final.spef
+
+power-modes: $(REPORTS)/power_modes.txt
+
+$(REPORTS)/power_modes.txt: $(POWER_ODB) $(POWER_SPEF) scripts/power_modes.tcl $(FLOW_COMMON) $(LATE_COMMON)
+	@mkdir -p $(REPORTS) $(LOGS)
+	@rm -f $@
+	@date +%s > $(LOGS)/power_modes.start
+	@env POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_REPORT=$@ \
+	    $(call run_layout_check,scripts/power_modes.tcl,$(LOGS)/power_modes.log)
+	@if [ "$$(cat $(LOGS)/power_modes.log.status)" != 0 ] || [ ! -s $@ ]; then \
+	    grep -h "ERROR\|^Error" $(LOGS)/power_modes.log | tail -3; \
+	    echo "power modes: failed with status $$(cat $(LOGS)/power_modes.log.status), see $(LOGS)/power_modes.log"; \
+	    rm -f $@; exit 1; fi
+	@cat $@
+	@echo "power_modes $$(( $$(date +%s) - $$(cat $(LOGS)/power_modes.start) )) s" | tee $(REPORTS)/power_modes.time
 
 # GDS
 # The routed DEF is streamed with the platform's layer map, and the kit's cell

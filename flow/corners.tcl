@@ -105,3 +105,20 @@ proc report_clock_figures {stage scenes} {
     }
     return [join $lines \n]
 }
+
+# Parasitics of the routed macro in every scene
+# The port budgets follow the routed tree, and loads set by the SDC after the
+# parasitics are timed wrongly until those are read again, so the SDC of both
+# modes goes between two readings.
+proc read_parasitics {file} {
+    foreach scene {ss ff shift_ss shift_ff} {
+        read_spef -corner $scene $file
+    }
+}
+
+proc read_routed_timing {file} {
+    read_parasitics $file
+    read_sdc -mode func $::env(SDC_FILE)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    read_parasitics $file
+}

@@ -3,7 +3,7 @@
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
-open_corner_stage route
+open_corner_stage eco
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 

@@ -12,18 +12,7 @@ set results $::env(RESULTS_DIR)
 # ASAP7 has one set of extraction rules, so the same file serves every scene.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
-proc read_parasitics {file} {
-    foreach scene {ss ff shift_ss shift_ff} {
-        read_spef -corner $scene $file
-    }
-}
-read_parasitics $results/final.spef
-
-# The port budgets follow the routed tree. Loads set by the SDC after the
-# parasitics are timed wrongly until those are read again.
-read_sdc -mode func $::env(SDC_FILE)
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-read_parasitics $results/final.spef
+read_routed_timing $results/final.spef
 
 # reports
 foreach scene {ss ff shift_ss shift_ff} {

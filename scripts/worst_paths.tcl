@@ -15,17 +15,9 @@ if {![file readable $spef]} {
 open_corner_stage final
 add_shift_mode
 
-# Parasitics and constraints in the order of flow/timing.tcl, so that the
-# figures match its reports.
-proc read_parasitics {file} {
-    foreach scene {ss ff shift_ss shift_ff} {
-        read_spef -corner $scene $file
-    }
-}
-read_parasitics $spef
-read_sdc -mode func $::env(SDC_FILE)
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-read_parasitics $spef
+# Parasitics and constraints as in the flow's timing after routing, so that
+# the figures match its reports.
+read_routed_timing $spef
 
 # Start and end points
 # The SRAMs and regfiles are registers to the timer, so they are taken out of
