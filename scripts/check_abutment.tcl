@@ -57,7 +57,10 @@ if {$view eq "flat"} {
 
 # Load pins of the net that a pin or port drives, across the hierarchy
 proc net_loads {driver} {
-    set net [get_nets -of_objects $driver]
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq ""} {
+        return {}
+    }
     with_output_to_variable text {report_net [get_full_name $net]}
     set loads {}
     set listing 0
