@@ -3,7 +3,10 @@
 SHELL := /bin/bash
 DESIGN := segura_tq
 BUILD ?= build
-NUM_THREADS ?= 8
+
+# The layout repeats exactly only at a fixed thread count, and the recorded
+# runs used 4.
+NUM_THREADS ?= 4
 RESULTS := $(BUILD)/$(DESIGN)
 REPORTS := $(RESULTS)/reports
 LOGS := $(RESULTS)/logs
