@@ -716,6 +716,30 @@ Note that a stack 84 um high does not fit in the 80 um of the long arm above
 the notch, so the SRAM row must end west of the notch. The derivations below
 check that it does.
 
+The routed macro below shows each unit's cells in its own colour. The SRAMs
+along the north edge take the colour of the unit that uses them. Only the
+registers, clock gates and macros keep their unit's name after synthesis, so
+each other cell takes the unit of most of its neighbours on short nets. Data
+enters at the feed pins in the north-west, passes the intake and the residual
+buffer into the forward engine in the south-west, goes through the quantizer
+and the level buffers to the inverse engine in the east, and leaves from the
+cost and result units through the east pins above the notch.
+
+.. figure:: images/segura_tq_units.png
+   :width: 100%
+
+   Units of the routed macro, made by ``make pictures`` from the routed
+   layout of the commit named in ``runs/README.rst`` for the release.
+
+The clock tree below is drawn by branch. The ungated ``core_clk`` trunk runs
+from the mid-west pin along the channels between the SRAM stacks, and each
+unit's clock gate starts a branch of its own over that unit's cells.
+
+.. figure:: images/segura_tq_clock_tree.png
+   :width: 100%
+
+   Clock nets of the routed macro by branch, made by ``make pictures``.
+
 Pins
 ----
 
@@ -755,10 +779,20 @@ Routing and power
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1
 and M2 rails, M5 and M6 straps over the core and over each SRAM (whose
-supply pins are on M4), and M7, M8 and M9 straps. The block's supply pins are
-its M9 straps, at a pitch that repeats from copy to copy, so the straps of
-the column line up. Static IR drop is judged at the slow corner (0.63 V),
-where the targets are stated.
+supply pins are on M4), and M7, M8 and M9 straps. Over the SRAMs and
+regfiles M7 gets narrow straps of its own every 2.16 um, tied down to M6 and
+up to M8, because these macros draw far more current per area than the cells
+(see IR drop below). M8 repeats every 5.4 um, as dense as the spacing of wide
+metal allows. The block's supply pins are its M9 straps, at a pitch of
+21.6 um that repeats from copy to copy, so the straps of the column line up.
+Static IR drop is judged at the slow corner (0.63 V), where the targets are
+stated.
+
+After detailed routing, a repair stage extracts the routed wires, fixes hold
+at both corners in both modes with a margin of 14 ps and routes again only
+the nets it touched. The margin leaves at least 10 ps of hold at FF for the
+level above, where flat timing of a block in its parent reads hold a few
+picoseconds worse than the block alone.
 
 Derivations
 ===========
@@ -1016,3 +1050,12 @@ feeds its M9 pins. This design allocates 1% of the rail (6.3 mV) to the
 macro's own grid, measured from its M9 pins, and leaves 1% to the level
 above. The macro's sign-off check still applies the specification's 2%, and
 the grid is sized for the 1% allocation.
+
+The regfiles set the grid over the macros. Each draws about 7.5 mW (3 mW
+given for IR and 4.5 mW of its Liberty power), or 12 mA a rail, in a column
+8.4 um wide, about 35 times the current density of the cells. With the core
+grid alone (M7 every 5.4 um, M8 every 10.8 um), one M7 strap a net carried a
+whole regfile pair to M8, and the drop read 1.47% on VDD and 1.71% on VSS.
+Most of it lay in M7 and M8 over the regfile pairs. The macros' own M7
+straps every 2.16 um and M8 every 5.4 um shorten both runs, and the drop is
+now 0.54% on VDD and 0.80% on VSS (run full-4 in the run records).
