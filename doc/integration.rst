@@ -7,30 +7,71 @@ mode-decision block, every copy from the same layout and in the same
 orientation. The copies abut north to south, so the feed bus passes from one
 copy's south pins straight into the next copy's north pins. Ports, protocols
 and registers are given in the Segura-TQ interface specification, and the
-sizes and margins below are derived in the Segura-TQ specification.
+sizes and margins below are derived in the Segura-TQ specification. Figures
+name the run that made them, as listed in ``runs/README.rst``.
 
-Array
-=====
+Outline and array
+=================
 
-The feed pins are on M5, and each south pin has the x offset, layer and shape
-of its north twin. Abutted copies therefore connect without routing, and the
-array adds no wire or buffer on the feed bus between copies. The sender drives
-the north pins of the top copy, and the south pins of the bottom copy are left
-unconnected.
+The die is an L of 219.888 by 124.2 um with a notch of 54.972 by 41.58 um at
+its south-east corner. The macro puts no cell, wire or supply shape in the
+notch. It holds the mode-decision block's prediction buffer for the same
+lane, and nothing else of the chip's may be placed there.
 
-Each copy registers the bus once, so a beat reaches copy k (counting from 0
-at the top) k cycles after it reaches the top copy. The north-to-south
-latency of one cycle is within the specification's limit of two.
+The kit's technology LEF has no OVERLAP layer, so the abstract's SIZE is the
+bounding box of the L, and its obstructions cover the L only. A router sees
+the notch free on every layer. A placer takes the SIZE as the macro's
+footprint, so it puts no standard cell in the notch by itself and reports
+the prediction buffer as overlapping the macro. The prediction buffer is
+therefore placed as a fixed instance in the notch, and that overlap of the
+two boxes is expected.
 
-The south-east notch of every copy is reserved for the mode-decision block's
-prediction buffer for that lane. The macro puts no cell, wire or supply
-shape there. The result stream and ``feed_credit`` of each copy leave on the
-east edge above the notch.
+Copy k (counting from 0 at the top) sits directly below copy k - 1, with the
+same x origin and orientation, its north edge on the south edge of the copy
+above. A copy mirrored or shifted in x no longer meets its neighbour's pins.
 
-Each copy is an AHB-Lite slave with a 4 KiB window, selected by its own
-``ahb_hsel``. After reset every copy has lane id 0 and is disabled, so
-software writes a distinct CONFIG.lane_id (0 to 7) to each copy before it
-sets CONFIG.enable.
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 10 20
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - north
+     - ``feed_in_data``, ``feed_in_valid``, ``feed_in_last``, ``feed_in_tag``
+     - 69
+     - M5
+   * - south
+     - ``feed_out_*``, each at the x offset, layer and size of its north
+       twin
+     - 69
+     - M5
+   * - east, above the notch
+     - ``result_data``, ``result_valid``, ``result_last``, ``result_ready``,
+       ``feed_credit``
+     - 68
+     - M4
+   * - west
+     - AHB-Lite (87), ``core_clk`` at mid-edge, ``fabric_clk``,
+       ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 108
+     - M4
+   * - over the die
+     - ``VDD``, ``VSS`` straps
+     - 10 + 10
+     - M9
+
+The sender drives the north pins of the top copy, and the south pins of the
+bottom copy are left unconnected. Each copy registers the bus once, so a beat
+reaches copy k k cycles after it reaches the top copy. The north-to-south
+latency of one cycle is within the specification's limit of two. The result
+stream and ``feed_credit`` of each copy leave on the east edge above the
+notch.
 
 Timing at the boundary
 ======================
@@ -39,7 +80,7 @@ Timing at the boundary
    :header-rows: 1
 
    * - ports
-     - outside delay
+     - budget outside the macro
      - outside driver or load
    * - ``feed_in_*``
      - 450 ps
@@ -50,50 +91,141 @@ Timing at the boundary
    * - ``result_*``, ``feed_credit``
      - 450 ps in and out
      - BUFx4, 10 fF
-   * - ``ahb_*``
+   * - ``ahb_*``, ``scan_in[7]`` in mission mode
      - 1.0 ns in and out, of 2.5 ns
      - BUFx4, 10 fF
+   * - ``scan_in[6:0]``, ``scan_out`` in mission mode
+     - 450 ps
+     - BUFx4, 10 fF
+   * - every port in scan shift
+     - 2.0 ns of 10 ns
+     - BUFx4, 10 fF
+
+The budgets count from the clock edge at the mean arrival at the macro's
+registers. The sender and the result receiver must meet them, drive the
+inputs at least as strongly as a BUFx4, and load the east outputs with no
+more than 10 fF.
 
 Between two copies the feed path is one cycle, 450 ps inside the upper copy
-and 550 ps inside the lower one. The two-instance abutment check verifies
-setup and hold of that path on the routed macro at SS and FF, with equal
-clock arrival at the two ``core_clk`` pins. Skew between the ``core_clk``
-pins of neighbouring copies comes out of that margin, so the chip's clock
-tree must balance the eight pins. The macro's own insertion delay is at most
-350 ps and its skew at most 80 ps at SS and FF.
+and 550 ps inside the lower one, so the abutted pair has a whole core cycle
+for it.
 
-The sender and the result receiver must meet the boundary budgets above,
-drive the inputs at least as strongly as a BUFx4, and load the east outputs
-with no more than 10 fF.
+Clocks
+======
 
-Clocks and resets
-=================
+``core_clk`` (1.0 GHz) enters at the middle of the west edge and
+``fabric_clk`` (400 MHz, asynchronous to ``core_clk``) beside it. The macro
+builds its own tree from each pin. On the routed macro of release 1.0 the
+figures at the pins are (own-4, from the checks of our own):
 
-The chip supplies:
+.. list-table::
+   :header-rows: 1
 
-* ``core_clk`` at 1.0 GHz to the pin at the middle of the west edge;
-* ``fabric_clk`` at 400 MHz, asynchronous to ``core_clk``, to the AHB side;
-* ``core_rst_n``, active low, asynchronous assertion, held low for at least
-  three ``core_clk`` cycles with the clock running;
-* ``ahb_hresetn``, the AHB-Lite reset, synchronous to ``fabric_clk``;
-* ``scan_en``, ``test_mode`` and the eight scan chains for test, with
-  ``scan_en`` and ``test_mode`` low in functional use.
+   * - figure
+     - SS
+     - FF
+   * - ``core_clk`` insertion delay, pin to every flop and SRAM clock pin
+     - 215 to 261 ps
+     - 131 to 158 ps
+   * - ``core_clk`` skew over the same pins
+     - 46 ps
+     - 27 ps
+   * - ``fabric_clk`` insertion delay
+     - mean 60 ps
+     - mean 36 ps
+   * - slew at ``core_clk`` driven by a BUFx4, and the pin's load
+     - 19 ps into 2.35 fF
+     - 10 ps into 2.81 fF
 
-Every flop resets synchronously, so both clocks must run during their resets.
-The array must reset the core domain of all eight copies together with the
-sender, so that the sender's credit count returns to zero with the lanes'
-credited bits and no unit is cut in the middle of the column. The result
-receiver discards a packet that a core reset has cut short.
+The specification allows 350 ps of insertion and 80 ps of skew. The
+insertion delay counts from the clock edge at the pin, with the BUFx4 that
+the constraints put there, so the chip's tree must deliver the edge to the
+eight ``core_clk`` pins with a slew no worse than that and with equal
+arrival. The port budgets count from the mean arrival at the registers,
+which lies 232 ps after the pin at SS and 142 ps at FF.
+
+The feed path between two copies tolerates skew between their ``core_clk``
+pins. From the abutment check of own-4, the lower copy's clock may arrive up
+to 88.1 ps later than the upper copy's (hold at FF) or up to 447.3 ps
+earlier (setup at SS). The chip's tree should keep neighbouring pins well
+inside the smaller figure, since its own skew and variation come on top.
+
+Resets
+======
+
+``core_rst_n`` is active low and asynchronous at the pin. It must be held low
+for at least three ``core_clk`` cycles with the clock running, because every
+flop resets synchronously. The internal core reset follows within three
+cycles and stays asserted for at least 16 cycles after the release has been
+synchronized. ``ahb_hresetn`` is the AHB-Lite reset, asserted and released
+synchronously to ``fabric_clk``, which must run during it.
+
+The two resets are independent and may come in either order. A fabric reset
+touches only the bridge's fabric side, and during a core reset every AHB
+transfer is answered with ERROR. The array must reset the core domain of all
+eight copies together with the sender, so that the sender's credit count
+returns to zero with the lanes' credited bits and no unit is cut in the
+middle of the column. A core reset of one copy alone would cut the beats
+passing through to the copies below. The result receiver discards a packet
+that a core reset has cut short.
+
+``scan_en`` and ``test_mode`` are held low in mission mode. With
+``test_mode`` high the internal core reset skips its 16-cycle stretch, so
+test patterns leave reset three cycles after the pin rises.
+
+Registers
+=========
+
+Each copy is an AHB-Lite slave with a 4 KiB window, selected by its own
+``ahb_hsel``. Only 32-bit word accesses are supported. ``ahb_haddr[1:0]``
+and ``ahb_hsize`` are ignored, so a narrower write writes the whole word.
+After reset every copy has lane id 0 and is disabled, so software writes a
+distinct CONFIG.lane_id (0 to 7) to each copy before it sets CONFIG.enable.
+An access takes 5 or 6 wait states after an idle spell and up to 11 when it
+follows another at once.
 
 Power
 =====
 
-The supply pins are the macro's M9 straps, at a pitch that repeats from copy
-to copy, so the straps of the column line up and the chip's grid can connect
-along the whole column. M8 and M9 inside the macro carry power only. Static
-IR drop is judged at SS (0.63 V). Of the specification's 2% per rail, the
-macro takes 1% (6.3 mV) from its M9 pins to its cells, and 1% is left for the
-chip's grid up to those pins.
+.. list-table::
+   :header-rows: 1
+
+   * - mode at SS (0.63 V, 100 C)
+     - power
+     - made by
+   * - mission mode, the workload run of the testbench at 1 GHz
+     - 86.3 mW, of which 73.0 mW in the macros
+     - the sign-off command's power check, full-4
+   * - idle, clocks running, every unit clock gate closed
+     - 19.5 mW
+     - ``make power-modes``, own-4
+   * - scan shift at 100 MHz, half the flops toggling each cycle
+     - 10.0 mW
+     - ``make power-modes``, own-4
+   * - leakage
+     - 1.44 mW
+     - the sign-off command's power check, full-4
+
+All figures are estimates, because the SRAM and regfile views are typical
+only. Mission mode counts the specification's stated macro powers (38 mW for
+the ten macros). The idle and shift figures take the macro views as they
+are: they charge every clock edge at a macro pin and nothing for an access,
+so most of the idle figure is the macros' clock pins.
+
+The supply pins are ten M9 straps of each net, 1.6 um wide, ``VSS`` and
+``VDD`` alternating every 10.8 um with each net at a pitch of 21.6 um. The
+first ``VSS`` strap starts 5.08 um and the first ``VDD`` strap 15.88 um from
+the west edge. The straps of every copy therefore lie on the same x and meet
+those of the copies above and below. The five straps east of the notch's west
+edge run from the top of the notch (42.58 um) to the north edge. M8 and M9
+inside the macro carry power only, and the chip's grid connects to the M9
+straps along the whole column.
+
+Static IR drop is judged at SS (0.63 V) with the workload's power. Of the
+specification's 2% per rail, the macro takes 1% (6.3 mV) from its M9 pins to
+its cells, and 1% is left for the chip's grid up to those pins. The macro's
+own drop is 0.54% (3.4 mV) on VDD and 0.80% (5.1 mV) on VSS (full-4), which
+leaves the chip 1.46% on VDD and 1.20% on VSS of the rail.
 
 Hand-off views
 ==============
@@ -139,11 +271,9 @@ the functional constraints and writes the shift model from the shift SDC.
      - the constraints of each mode, with propagated clocks and a fixed
        reference register for the port budgets
 
-The kit's technology LEF has no OVERLAP layer, so the abstract cannot mark
-the notch as outside the macro. Instead, each layer's obstruction is drawn as
-an L of two rectangles, the west arm over the full height and the east arm
-above the notch, and the notch is left free on every layer. A comment in the
-LEF says so. After writing, ``scripts/check_views.py`` holds the views to the
+In the abstract, each layer's obstruction is drawn as an L of two
+rectangles, the west arm over the full height and the east arm above the
+notch, and a comment in the LEF says so. After writing, ``scripts/check_views.py`` holds the views to the
 routed DEF. It finds the SIZE equal to the die box, every pin at the DEF's
 position, layer and size, each ``feed_out`` pin at the x, layer and size of
 its ``feed_in`` twin, ``VDD`` and ``VSS`` on M9, every metal layer obstructed
@@ -167,25 +297,26 @@ has the AHB budget and arcs to ``fabric_clk``. The ``shift`` models time
 every port against the 100 MHz tester clock on both clock pins.
 
 The asynchronous reset ``core_rst_n`` is bounded to one core period from the
-pin to the reset synchronizer by ``set_max_delay -ignore_clock_latency``. Our
+pin to the reset synchronizer by ``set_max_delay -ignore_clock_latency``. The
 model writer ignores that bound and writes the plain setup arc to
 ``core_clk``, which subtracts the clock latency at the synchronizer. Under
 the same bound at the chip, the ``func`` model is therefore optimistic by
-that latency, about 190 ps at SS, 145 ps at TT and 120 ps at FF. The chip must
-tighten its bound on the pin by that much, or time the reset flat.
+that latency, 210 ps at SS, 158 ps at TT and 129 ps at FF (own-4). The chip
+must tighten its bound on the pin by that much, or time the reset flat.
 
 The models are written from copies of the two mode SDCs without
 ``set_driving_cell`` on ``core_clk`` and ``fabric_clk``. A timing-model
 writer can fold the clock port's driver, about 25 ps, into every arc, and
 port slacks in the views must agree with the macro's extracted timing within
-10 ps. On the routed baseline, SS models written with and without the driver
-agreed within 0.1 ps on every arc, so with our writer the copy is a guard.
+10 ps. On the layout of 94928c2, SS models written with and without the
+driver agreed within 0.1 ps on every arc, so with this writer the copy is a
+guard.
 
 The block's derates (5% on cells and nets, 10% on the SRAMs) reach only some
 arcs. In the same comparison at SS, a model written without them differed by
 up to 34 ps in its setup and hold arcs and by 47 ps in the minimum period,
 but its clock-to-output arcs and clock latencies were the same within 0.1 ps.
-The outputs are therefore modelled without derate, and take it from the
+The output arcs therefore carry no derate, and take it from the
 chip's own 5% derate on cell delays, which applies to the macro's arcs as to
 any cell.
 
@@ -196,10 +327,31 @@ extractor runs on several threads.
 The SDC views are the committed constraints with the sign-off port budget
 helper replaced by its result on this layout. The clocks are propagated, and
 each clock's budgets count from the register nearest its mean arrival at SS.
-On the routed baseline these files gave the flow's own worst slacks at SS in
+On the layout of 94928c2 these files gave the flow's own worst slacks at SS in
 both modes, and at FF a setup slack 1.4 ps better than the flow's, whose
 reference register is chosen over both corners. The chip must change three
 things before it applies them to the macro in place. The clocks must be
 created at the chip's own sources, the names of pins and ports must take the
 instance path, and the port delays, drivers and loads must be replaced by
 those of the real neighbours.
+
+Known limits
+============
+
+* The SRAM and regfile views of the kit are typical only, and they serve at
+  every corner with the 10% derate of the constraints. Every timing, power
+  and IR figure that passes through a macro is an estimate.
+* The ``func`` Liberty models are optimistic on ``core_rst_n`` setup by the
+  clock latency at the reset synchronizer (210 ps at SS, 158 ps at TT,
+  129 ps at FF, from the Liberty check of own-4). The constraints bound the
+  pin to one core period without clock latency, and no model arc can carry
+  that bound. Every other port path of every model agrees with the macro's
+  extracted timing within 8.4 ps. The chip must tighten its bound on the
+  pin by the figure above, or time the reset path flat.
+* The three SPEF files hold the same extraction, because the kit has one set
+  of extraction rules.
+* The Liberty models give the output arcs without the block's derate, so the
+  chip's own derate on cell delays must apply to the macro's arcs.
+* DRC ran on windows of 10 um of the die, as the sign-off command draws
+  them. Seven draws covered 148 of the 266 windows outside the notch (56%)
+  with no marker. The rest was not checked by the deck.

@@ -105,7 +105,39 @@ that decided something.
      - 0
      - 7,440
 
+   * - grid-2
+     - layout of 94928c2 with the hold repair stage and the grid over the
+       macros
+     - sign-off groups
+     - +28.1
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 7,533
+
+   * - full-4
+     - 5935864
+     - whole sign-off run in the repository, SIGNOFF PASS, recorded
+     - +41.5
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 7,525
+   * - release-1
+     - 444d082, clean checkout
+     - make signoff with the release bars
+     - +41.5
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 7,525
+
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
-(logic-1), ``signoff_first.rst`` (full-1) and ``signoff_pass.rst`` (full-2).
-``signoff.csv`` holds the main figures of full-2, written by the sign-off
+(logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),
+``hold_and_ir.rst`` (eco-0 to grid-2), ``handoff_views.rst`` (the views and
+their checks) and ``release.rst`` (full-4, own-4 and release-1).
+``signoff.csv`` holds the main figures of full-4, written by the sign-off
 command's ``--record``; later runs are held to them within 2%.

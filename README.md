@@ -4,47 +4,52 @@ Segura-TQ is one lane of an AVS3 encoder's inter transform-split search, hardene
 
 ![Routed macro](doc/images/segura_tq.png)
 
-The picture is the routed macro (219.9 x 124.2 um, supply straps hidden). The ten SRAMs line the north edge, and the south-east notch is kept free for the mode-decision block's prediction buffer.
+The picture is the routed macro of release 1.0 (219.9 x 124.2 um, supply straps hidden), made by `make image`. The ten SRAMs line the north edge, and the south-east notch is kept free for the mode-decision block's prediction buffer.
 
 ## Status
 
-The macro is signed off: the whole run of the `signoff` command in this repository on the routed layout of commit 668dd9a (full-3, both modes, SS, TT and FF, with the lock compared) ended in **SIGNOFF PASS**, as did full-2 on the same layout in a scratch copy. `tb/pending`, the list of open items, is empty.
+This is release 1.0 of the macro, from commit 444d082. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit (release-1) rebuilt every stage from synthesis to GDS, byte for byte the layout of full-4, and the whole run of the `signoff` command with the release bars ended in **SIGNOFF PASS** (29 checks, lock and record compared). The checks of our own passed but for the Liberty check's one listed miss below, so `make signoff` ends with an error on it. The hand-off views (GDS, LEF abstract, netlists, Liberty and SPEF at SS, TT and FF, SDC of each mode) are built by `make views` into `build/segura_tq/views/` and described in `doc/integration.rst`.
 
-The RTL is frozen at commit f357b20: later RTL changes need a reason from a report, a review or a failing test, named in the commit message.
+The RTL is frozen at commit f357b20: later RTL changes need a reason from a report, a review or a failing test, named in the commit message. One has been made since (aa9867e, the unit queue's unreachable second entry).
 
-The design is one flat level, so the sign-off run's timing is its flat timing. Not done yet: the hand-off views (Liberty at SS, TT and FF with their check against extracted timing within 10 ps, the LEF abstract, SPEF and SDC as views), and the two-instance abutment check of the feed path at SS and FF. The hold slack at FF (+5.7 ps) leaves little for the level above, and the static drop (1.71%) uses more than the 1% of the 2% that the specification allots to this block, so both stand as open points for integration.
+The design is one flat level, so the sign-off run's timing is its flat timing.
+
+Open:
+
+- The Liberty check misses on one port path: in the functional models `core_rst_n` setup reads 210 ps (SS), 158 ps (TT) and 129 ps (FF) more slack than flat timing. The pin is bounded to one core period without clock latency, and no model arc can carry such a bound. Every other port path agrees within 8.4 ps. The item stands in `tb/pending`, and the integration notes tell the chip how to bound the pin.
+- DRC ran on the windows of 10 um that the sign-off command draws. Seven draws (the default and seeds 1 to 6) covered 148 of the 266 windows outside the notch (56%) with no marker; the rest of the die was not checked by the deck (`runs/release.rst`).
+- Every figure that rests on the SRAM and regfile views is an estimate, because the kit's views are typical only. In the table these are power, IR drop and the macro paths. The worst setup and hold paths do not pass through a macro.
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/README.rst`): full-2 is the whole sign-off run on commit 668dd9a, place-1 the flow's own timing after placement on commit 8300c99, own-7 the checks of our own on the layout of full-2.
+Figures name the run that made them (see `runs/README.rst`). full-4 is the whole sign-off run on the layout of 5935864, which release-1 rebuilt unchanged from 444d082; own-4 is the checks of our own on that layout.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack >= 0 | +33.1 ps | full-2 |
-| the same after placement, ideal clocks | within -50 ps | +40.9 ps | place-1 |
-| hold at FF (and SS, TT) | slack >= 0 with 10 ps uncertainty | +5.7 ps (SS +37.5, TT +20.5) | full-2 |
-| fabric clock, 400 MHz, asynchronous | slack >= 0 | met (included in the figures above) | full-2 |
-| scan shift, 100 MHz | slack >= 0 | setup +4,785 ps, hold +5.7 ps | full-2 |
-| core_clk insertion delay at SS / FF | <= 350 ps | SS 199 to 241 ps, FF 117 to 154 ps | own-7 |
-| core_clk skew at SS / FF | <= 80 ps | SS 42 ps, FF 38 ps over every flop and SRAM clock pin; 25.8 ps by sign-off | own-7, full-2 |
-| north-to-south feed latency | <= 2 cycles | 1 cycle (checked on every beat by the testbench) | full-2 bench |
-| port budgets (feed 450/550 ps, east 450 ps, AHB 1.0 ns) | as locked | in the SDC, sdc and slack checks pass | full-2 |
-| throughput, 32x32 unit (scaled to 8 MACs) | <= 28,350 cycles | 21,735 | full-2 bench |
-| throughput, 16x16 unit (scaled to 8 MACs) | <= 3,570 cycles | 2,933 | full-2 bench |
-| multiply-accumulators per engine | 4 to 16 | 8 | full-2 bench |
-| placed cells | about 50,000 | 51,921 placed (46,269 synthesized), ten SRAMs | full-2 |
-| utilization of the L | start at 54% | 53.9% at the floorplan, 55.9% placed | own-7 |
-| signal layers | M1 to M7 | M2 to M7 used, none above | full-2 |
-| static IR drop per rail at SS | <= 2% | 1.47% VDD, 1.71% VSS (estimate: typical-only macro views) | full-2 |
-| SLVT share of cells | <= 35% | 0% | own-7 |
-| scan | 8 chains, full scan | 8 chains of 1,120 to 1,121 flops, shift simulated through all | own-7 |
-| power, workload run at SS | (reported) | 86.3 mW, of which 73.1 mW in the macros (estimate) | full-2 |
-| outline | L-shaped, wider than tall | 219.9 x 124.2 um die, 55.0 x 41.6 um notch | full-2 |
-| DRC and LVS | clean | 0 router markers, drc and lvs pass | full-2 |
-| coverage of the RTL | 90% lines and branches | 100% and 100% (seven listed exclusions) | full-2 |
-| mutants caught | 85% and 70% | 96.7% and 85% | full-2 |
-| Liberty port slacks against extracted timing | within 10 ps | not done | none |
-| two-instance abutment, feed path at SS and FF | setup and hold met | not done | none |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack >= 0 | +41.5 ps (register to register in the forward engine) | full-4 |
+| hold at FF (and SS, TT), both modes | slack >= 0 with 10 ps uncertainty | +15.7 ps (SS +42.9, TT +25.5), at least +10 ps kept for the array | full-4 |
+| fabric clock, 400 MHz, asynchronous | slack >= 0 | met (included in the figures above) | full-4 |
+| scan shift, 100 MHz | slack >= 0 | setup +4,765 ps, hold +15.7 ps | full-4 |
+| core_clk insertion delay at SS / FF | <= 350 ps | SS 215 to 261 ps, FF 131 to 158 ps | own-4 |
+| core_clk skew at SS / FF | <= 80 ps | SS 46 ps, FF 27 ps over every flop and SRAM clock pin; 28.1 ps by sign-off | own-4, full-4 |
+| north-to-south feed latency | <= 2 cycles | 1 cycle (checked on every beat by the testbench) | full-4 bench |
+| port budgets (feed 450/550 ps, east 450 ps, AHB 1.0 ns) | as locked | in the SDC, sdc and slack checks pass | full-4 |
+| throughput, 32x32 unit (scaled to 8 MACs) | <= 28,350 cycles | 21,735 | full-4 bench |
+| throughput, 16x16 unit (scaled to 8 MACs) | <= 3,570 cycles | 2,933 | full-4 bench |
+| multiply-accumulators per engine | 4 to 16 | 8 | full-4 bench |
+| placed cells | about 50,000 | 53,220 placed (46,182 synthesized), ten SRAMs | full-4 |
+| utilization of the L | start at 54% | 54.2% at the floorplan, 56.3% placed | own-4 |
+| signal layers | M1 to M7 | M2 to M7 used, none above | full-4 |
+| static IR drop per rail at SS | <= 2% (1% for the macro's own grid) | 0.54% VDD, 0.80% VSS (estimate) | full-4 |
+| SLVT share of cells | <= 35% | 0% | own-4 |
+| scan | 8 chains, full scan | 8 chains of 1,120 to 1,121 flops, shift simulated through all | own-4 |
+| power at SS, workload run | (reported) | 86.3 mW, of which 73.0 mW in the macros (estimate); idle 19.5 mW, shift 10.0 mW (estimates) | full-4, own-4 |
+| outline | L-shaped, wider than tall | 219.9 x 124.2 um die, 55.0 x 41.6 um notch | full-4 |
+| DRC and LVS | clean | 0 router markers, drc and lvs pass | full-4 |
+| coverage of the RTL | 90% lines and branches | 100% and 100% (six listed exclusions) | full-4 |
+| mutants caught | 85% and 70% | 100% and 90% | full-4 |
+| Liberty port slacks against extracted timing | within 10 ps | within 8.4 ps on 606 of 607 functional and all 608 shift port paths at SS, TT and FF; `core_rst_n` setup misses by 210 ps at SS (open) | own-4 |
+| two-instance abutment, feed path at SS and FF | setup and hold met | setup +447.3 ps at SS, hold +88.1 ps at FF from the Liberty views (+448.2 and +88.1 flat); pins and straps meet | own-4 |
 
 ## Documents
 
@@ -63,8 +68,11 @@ The project needs the installed synthesis, layout, simulation and equivalence to
 make ci          # the test command: CI's checks (below)
 make             # synthesis through routing, the GDS and the picture
 make signoff     # everything from a clean checkout, the whole sign-off run and our own checks
-make own-checks  # reset, scan, clock-tree and cell checks of our own
+                 # (SIGNOFF_FLAGS=--release for the release bars)
+make own-checks  # reset, scan, clock-tree, cell, Liberty and abutment checks of our own
 make views       # the hand-off views of the routed macro, in build/segura_tq/views/
+make paths       # the worst paths of each kind, for the run records
+make pictures    # the unit and clock-tree pictures of the specification
 ```
 
 `make ci` runs the sign-off command's lock, design, bench and mutant checks, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, open supplies, and the floorplan and scan targets), equivalence of the last netlist with the RTL, and the sign-off command's early run on the placed design. It ends with a line that counts the steps that passed and failed.
