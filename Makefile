@@ -207,9 +207,10 @@ PICTURE_WIDTH ?= 1200
 PICTURE_BUDGET ?= 600
 
 $(RESULTS)/final_%.png.sha256: STAMP_SETTINGS = $(PICTURE_WIDTH)
-$(RESULTS)/final_units.png.sha256: $(RESULTS)/final.def flow/image_units.tcl flow/libraries.tcl scripts/palette_png.py
-$(RESULTS)/final_clock_tree.png.sha256: $(RESULTS)/final.def flow/image_clock_tree.tcl flow/libraries.tcl \
+$(RESULTS)/final_units.png.sha256: $(RESULTS)/final.def flow/image_units.tcl flow/picture.tcl flow/libraries.tcl \
     scripts/palette_png.py
+$(RESULTS)/final_clock_tree.png.sha256: $(RESULTS)/final.def flow/image_clock_tree.tcl flow/picture.tcl \
+    flow/libraries.tcl scripts/palette_png.py
 
 $(RESULTS)/final_%.png: $(RESULTS)/final_%.png.sha256
 	@mkdir -p $(LOGS)

@@ -1,6 +1,7 @@
 # Picture of the clock tree over the dimmed placement
 
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/picture.tcl
 
 # A failure must end the session, which would otherwise stay open in the
 # window loop. The window loop also drops the exit status, so a missing
@@ -42,7 +43,6 @@ proc clock_branch {root} {
 # The groups have fixed colours. Those of the gated branches follow the units
 # in the picture of the placed macro, but for the cost unit, whose yellow
 # goes to the ungated core clock here.
-set colours {0 #00ff00 1 #ffff00 2 #00ffff 3 #ff00ff 4 #ff0000 5 #008000 6 #800080 7 #0000ff}
 set branches [list \
     [list core_clk "core_clk, ungated" 1 [$block findNet core_clk] {}] \
     [list fabric_clk fabric_clk 5 [$block findNet fabric_clk] {}]]
@@ -81,29 +81,18 @@ foreach net [$block getNets] {
 }
 puts "image: $drawn of $clock_nets clock nets drawn"
 
-# Legend in the notch, which holds nothing of the macro. The names are white
-# beside a swatch, since the darker colours do not read as text.
-lassign [notch_box] left bottom right top
-set x [expr {$left / $dbu + 3.0}]
-set y [expr {$top / $dbu - 5.0}]
+# legend
+set legend {}
 foreach branch $branches {
     lassign $branch name title group
-    add_label -position [list $x $y] -anchor "left center" -color [dict get $colours $group] -size 13 "\u25a0\u25a0"
-    add_label -position [list [expr {$x + 7.5}] $y] -anchor "left center" -color white -size 13 $title
-    set y [expr {$y - 4.5}]
+    lappend legend $group $title
 }
+draw_legend $legend
 
 # The whole die, with the clock nets alone
-set die [$block getDieArea]
-set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
-set hidden {Nets/Signal Nets/Power Nets/Ground Nets/Reset {Nets/Tie off} Nets/Scan Nets/Analog
+save_die_picture {Nets/Signal Nets/Power Nets/Ground Nets/Reset {Nets/Tie off} Nets/Scan Nets/Analog
     {Instances/Physical/Fill cell} Instances/Physical/Welltap {Misc/Instances/Names} {Misc/Instances/Pins}
     {Misc/Instances/Blockages} {Misc/Scale bar} Blockages/Placement}
-set options {}
-foreach control $hidden {
-    lappend options -display_option [list $control false]
-}
-save_image -area $area -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)
 
 } message]} {
     puts "image: $message"

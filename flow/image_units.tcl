@@ -1,6 +1,7 @@
 # Picture of the placed macro with each unit in its own colour
 
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/picture.tcl
 
 # A failure must end the session, which would otherwise stay open in the
 # window loop. The window loop also drops the exit status, so a missing
@@ -209,22 +210,14 @@ foreach {pattern title} {feed_in_* "feed in" feed_out_* "feed out" result_* resu
     place_label $x $y $title white 12
 }
 
-# Legend in the notch, which holds nothing of the macro. The names are white
-# beside a swatch, since the darker colours do not read as text.
-set colours {0 #00ff00 1 #ffff00 2 #00ffff 3 #ff00ff 4 #ff0000 5 #008000 6 #800080 7 #0000ff}
-lassign [notch_box] left bottom right top
-set x [expr {$left / $dbu + 3.0}]
-set y [expr {$top / $dbu - 5.0}]
+# legend
+set legend {}
 foreach unit {control intake forward quantizer buffers inverse cost result} {
-    set group [dict get $unit_groups $unit]
-    add_label -position [list $x $y] -anchor "left center" -color [dict get $colours $group] -size 13 "\u25a0\u25a0"
-    add_label -position [list [expr {$x + 7.5}] $y] -anchor "left center" -color white -size 13 \
-        [dict get $unit_legend $unit]
-    set y [expr {$y - 4.5}]
+    lappend legend [dict get $unit_groups $unit] [dict get $unit_legend $unit]
 }
+draw_legend $legend
 
 # The whole die, cells and macros only
-set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 set hidden {Nets/Signal Nets/Power Nets/Ground Nets/Clock Nets/Reset {Nets/Tie off} Nets/Scan Nets/Analog
     {Instances/Physical/Fill cell} Instances/Physical/Welltap {Misc/Instances/Names} {Misc/Instances/Pins}
     {Misc/Instances/Blockages} {Misc/Scale bar} Blockages/Placement Instances/StdCells/Combinational Instances/StdCells/Sequential}
@@ -233,11 +226,7 @@ foreach layer [[ord::get_db_tech] getLayers] {
         lappend hidden Layers/[$layer getName]
     }
 }
-set options {}
-foreach control $hidden {
-    lappend options -display_option [list $control false]
-}
-save_image -area $area -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)
+save_die_picture $hidden
 
 } message]} {
     puts "image: $message"
