@@ -286,6 +286,10 @@ Requests that meet
    * - CONFIG.lane_id is written while a unit of this lane is arriving
      - The unit keeps the id it started with to the end. Tags are matched
        against the new id from the next header on.
+   * - CONFIG.lane_id is written while units are in flight or packets wait
+       to be sent (release 1.1)
+     - A packet carries the id that CONFIG.lane_id holds when its header
+       beat is formed, as described under Result stream.
    * - two lanes are given the same lane id
      - Both take the same units and both send credits and results. Lane ids
        are written once after reset, distinct, before enable is set.
@@ -310,8 +314,8 @@ arrived. Dropped and malformed units produce no packet.
      - content
    * - 0 (header)
      - [15:0] unit id, [17:16] mode (0 whole, 1 quarter-height, 2
-       quarter-width), [18] size (0 is 16x16, 1 is 32x32), [31:19] zero,
-       [63:32] J
+       quarter-width), [18] size (0 is 16x16, 1 is 32x32), [21:19] lane id
+       (release 1.1; zero in 1.0 and 1.0.1), [31:22] zero, [63:32] J
    * - 1 to N*N/4
      - levels, four per beat
    * - N*N/4 + 1 to N*N/2
@@ -323,6 +327,20 @@ level (m, k), with m the vertical and k the horizontal frequency, is at
 y = m, x = k. For a split, each strip's levels are placed at the strip's
 position in the unit: level (m, k) of quarter-height strip s is at
 y = s*N/4 + m, x = k, and of quarter-width strip s at y = m, x = s*N/4 + k.
+
+The lane id in the header is CONFIG.lane_id as it stands in the cycle in
+which the result unit forms the header beat. That happens after the unit's
+last candidate has been costed, when the result unit takes the packet, and
+the beat then waits in the lane's output queue of four beats until the stream
+takes it. A write of CONFIG.lane_id therefore relabels every packet whose
+header has not been formed yet, including those of units that arrived under
+the old id, while a header already formed keeps the old id. Packets carry the
+old id up to some packet and the new id from the next one on, never a mix.
+Software that wants every packet to carry the tag that its unit was sent
+with changes the lane id only while the lane is idle, with STATUS bits [1:0]
+and [4] all 0.
+Receivers that merge the eight lanes' streams use the field to tell the
+packets apart.
 
 A 16x16 packet is 129 beats and a 32x32 packet 513. ``result_last`` is 1 on
 the final beat only. UNITS_DONE increments when that beat is accepted.
@@ -454,8 +472,8 @@ read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x5E67_0001
-     - constant
+     - 0x5E67_0002
+     - constant; 0x5E67_0001 in releases 1.0 and 1.0.1
    * - 0x004
      - CONFIG
      - RW
