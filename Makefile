@@ -200,8 +200,10 @@ $(RESULTS)/final.png: $(RESULTS)/final.png.sha256
 	@test -s $@
 
 # Pictures of the units and of the clock tree
-# Highlights need the viewer's window, which runs offscreen here and drops
-# the exit status, so a missing picture marks a failure. The picture is then
+# Highlights need the viewer's window, which runs offscreen here. It drops
+# the exit status of a script that ends, and stays open after an error until
+# the time budget ends it. So a picture is good only when the session ended
+# in time and its log says that the picture was saved. The picture is then
 # written again with a palette, at about a sixth of the size.
 PICTURE_WIDTH ?= 1200
 PICTURE_BUDGET ?= 600
@@ -216,9 +218,12 @@ $(RESULTS)/final_%.png: $(RESULTS)/final_%.png.sha256
 	@mkdir -p $(LOGS)
 	@rm -f $(RESULTS)/final_$*_full.png
 	env IMAGE_FILE=$(RESULTS)/final_$*_full.png IMAGE_WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
-	    timeout $(PICTURE_BUDGET) openroad -gui -no_init -threads 4 flow/image_$*.tcl > $(LOGS)/image_$*.log 2>&1 || true
-	@test -s $(RESULTS)/final_$*_full.png || { grep -h "^image:" $(LOGS)/image_$*.log | tail -3; \
-	    echo "no picture written, see $(LOGS)/image_$*.log"; exit 1; }
+	    timeout $(PICTURE_BUDGET) openroad -gui -no_init -threads 4 flow/image_$*.tcl > $(LOGS)/image_$*.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status != 0 ] || ! grep -qx "image: saved $(RESULTS)/final_$*_full.png" $(LOGS)/image_$*.log \
+	        || [ ! -s $(RESULTS)/final_$*_full.png ]; then \
+	        grep -h "^image:\|ERROR" $(LOGS)/image_$*.log | tail -3; \
+	        echo "picture $* failed (status $$status), see $(LOGS)/image_$*.log"; exit 1; fi
 	python3 scripts/palette_png.py $(RESULTS)/final_$*_full.png $@
 
 # Hand-off views

@@ -31,4 +31,5 @@ proc save_die_picture {hidden} {
         lappend options -display_option [list $control false]
     }
     save_image -area $area -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)
+    puts "image: saved $::env(IMAGE_FILE)"
 }
