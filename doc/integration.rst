@@ -298,11 +298,17 @@ every port against the 100 MHz tester clock on both clock pins.
 
 The asynchronous reset ``core_rst_n`` is bounded to one core period from the
 pin to the reset synchronizer by ``set_max_delay -ignore_clock_latency``. The
-model writer ignores that bound and writes the plain setup arc to
-``core_clk``, which subtracts the clock latency at the synchronizer. Under
-the same bound at the chip, the ``func`` model is therefore optimistic by
-that latency, 210 ps at SS, 158 ps at TT and 129 ps at FF (own-4). The chip
-must tighten its bound on the pin by that much, or time the reset flat.
+model writer ignores that bound and would write a plain setup arc to
+``core_clk``, which subtracts the clock latency at the synchronizer's first
+flop and so reads about 210 ps optimistic at SS. Since release 1.0.1 the pin's
+arcs in each ``func`` model come from a second model, written in the same
+session with an ideal clock of no latency at that flop, so its setup arc
+holds the data delay and the flop's setup time alone. Only the pin's group
+is taken from the second model, because its minimum clock tree path is 0.
+Under the same latency-free bound at the chip, the arc then agrees with the
+macro's extracted timing within 0.03 ps at SS, TT and FF
+(the Liberty check on the layout of release 1.0). The chip keeps the
+bound as it is and needs no margin of its own for the pin.
 
 The models are written from copies of the two mode SDCs without
 ``set_driving_cell`` on ``core_clk`` and ``fabric_clk``. A timing-model
@@ -341,13 +347,12 @@ Known limits
 * The SRAM and regfile views of the kit are typical only, and they serve at
   every corner with the 10% derate of the constraints. Every timing, power
   and IR figure that passes through a macro is an estimate.
-* The ``func`` Liberty models are optimistic on ``core_rst_n`` setup by the
-  clock latency at the reset synchronizer (210 ps at SS, 158 ps at TT,
-  129 ps at FF, from the Liberty check of own-4). The constraints bound the
-  pin to one core period without clock latency, and no model arc can carry
-  that bound. Every other port path of every model agrees with the macro's
-  extracted timing within 8.4 ps. The chip must tighten its bound on the
-  pin by the figure above, or time the reset path flat.
+* The ``core_rst_n`` setup arc of the ``func`` models has no clock latency
+  in it, which is right only for a latency-free bound such as the one that
+  the constraints give. A chip that times the pin against the propagated
+  clock must add the macro's insertion delay at its synchronizer to the arc
+  (about 200 ps at SS, 150 ps at TT and 120 ps at FF, the minimum clock tree
+  path of the model).
 * The three SPEF files hold the same extraction, because the kit has one set
   of extraction rules.
 * The Liberty models give the output arcs without the block's derate, so the

@@ -80,6 +80,80 @@ proc write_model {mode} {
 # Functional model
 write_model func
 
+# Arcs of the core reset pin
+# core_rst_n is bounded without clock latency, which no model arc can say, so
+# the writer's setup arc takes the latency off the bound. Its arcs are written
+# again with an ideal clock of no latency at the flops that take the pin, and
+# only the pin's group of that second model goes into the functional model.
+# The second model is wrong elsewhere: its smallest insertion delay is 0.
+proc pin_flop_clocks {port} {
+    set clocks {}
+    set nets [get_nets -of_objects [get_ports $port]]
+    while {[llength $nets] > 0} {
+        set loads [get_pins -quiet -of_objects $nets -filter "direction == input"]
+        set nets {}
+        foreach load $loads {
+            set cell [get_cells -of_objects $load]
+            set clock [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+            if {[llength $clock] > 0} {
+                lappend clocks {*}$clock
+            } else {
+                lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            }
+        }
+    }
+    return $clocks
+}
+
+proc pin_group {text pin} {
+    set head "    pin(\"$pin\") \{"
+    set start [string first $head $text]
+    if {$start < 0 || [string first $head $text [expr {$start + 1}]] >= 0} {
+        error "views: no single group of pin $pin"
+    }
+    set depth 0
+    for {set index $start} {$index < [string length $text]} {incr index} {
+        switch -- [string index $text $index] {
+            "\{" {incr depth}
+            "\}" {
+                incr depth -1
+                if {$depth == 0} {
+                    return [list $start $index]
+                }
+            }
+        }
+    }
+    error "views: the group of pin $pin does not close"
+}
+
+proc read_text {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    return $text
+}
+
+set reset_clock_pins [pin_flop_clocks core_rst_n]
+if {[llength $reset_clock_pins] == 0} {
+    error "views: no flop takes core_rst_n"
+}
+set reset_liberty $views/${design}_reset_$corner.lib
+set_clock_latency 0 $reset_clock_pins
+write_timing_model -library_name ${design}_reset_$corner -cell_name $design $reset_liberty
+unset_clock_latency $reset_clock_pins
+
+set func_liberty $views/${design}_func_$corner.lib
+set text [read_text $func_liberty]
+set reset_text [read_text $reset_liberty]
+lassign [pin_group $text core_rst_n] start end
+lassign [pin_group $reset_text core_rst_n] reset_start reset_end
+set text [string replace $text $start $end [string range $reset_text $reset_start $reset_end]]
+set file [open $func_liberty w]
+puts -nonewline $file $text
+close $file
+file delete $reset_liberty
+puts "views: [file tail $func_liberty] core_rst_n arcs with no latency at [llength $reset_clock_pins] flop"
+
 # The abstract, netlists and mode constraints do not depend on the corner, and
 # are written once, in the session of the sign-off corner. They take their
 # reference registers from the functional timing, so they come before the

@@ -75,3 +75,62 @@ shift model.
 
 Not checked: the GDS view's content beyond what sign-off's drc and lvs read,
 and SDC views at TT.
+
+Release 1.0.1: the arcs of the core reset pin
+=============================================
+
+The miss above had one cause. ``core_rst_n`` is bounded by
+``set_max_delay -ignore_clock_latency``, so flat timing compares the data
+delay to the reset synchronizer's first flop with 1000 ps, while the model's
+setup arc is the data delay less the clock latency at that flop plus its
+setup time. The writer takes no notice of the bound (models written with
+bounds of 1000 and 800 ps and with none were the same). Only one flop takes
+the pin, ``u_reset_sync.pin_stage``, through the input buffer and one hold
+buffer. The attempts below were made in turn on the routed layout of release
+1.0 (the layout of full-4), each with all six models written and the check
+run at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - ``core_rst_n`` setup slack, model minus flat (SS, TT, FF)
+     - other arcs
+     - outcome
+   * - 0, the release 1.0 models
+     - +210.3, +158.1, +129.3 ps
+     - as written
+     - miss
+   * - 1, the functional model written with an ideal clock of no latency at
+       the pin flop (``set_clock_latency 0`` on its clock pin)
+     - -0.02, -0.02, -0.02 ps
+     - ``min_clock_tree_path`` of ``core_clk`` fell from 199 to 0 ps (SS),
+       151 to 0 (TT) and 122 to 0 (FF), because the writer takes the
+       smallest latency over every clock pin
+     - miss: the port check passes, but the model states a wrong insertion
+       delay
+   * - 2, as 1 in a second model of the same session, whose ``core_rst_n``
+       group alone replaces the writer's in the functional model
+     - -0.02, -0.02, -0.02 ps
+     - none: the functional models differ from those of attempt 0 only in
+       the two constraint tables of ``core_rst_n`` (``diff``), and the shift
+       models are the same byte for byte
+     - pass
+
+Attempt 2 is what ``flow/views.tcl`` now does. It finds the pin's flops by
+walking the port's net through buffers to the first cell with a clock pin,
+so it follows a change of the layout, and it stops when it finds none or
+when either model lacks a single group for the pin. The new arc holds the
+data delay and the flop's setup time, about 162 ps at SS, in place of
+-44 ps. The ``tb/pending`` row of the Liberty check is removed.
+
+With the new views, on the same layout::
+
+  check-liberty ss func: 607 port paths compared, worst difference -8.4 ps at scan_in[0] setup
+  check-liberty tt func: 607 port paths compared, worst difference -7.3 ps at scan_in[0] setup
+  check-liberty ff func: 607 port paths compared, worst difference -6.4 ps at scan_in[0] setup
+  PASS check-liberty: 1821 port paths within 10 ps at ss, tt, ff in func
+
+The layout itself did not change, and the abutment check reads only the
+feed pins' arcs, which are the same.
+
