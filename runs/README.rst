@@ -134,10 +134,19 @@ that decided something.
      - 0
      - 0
      - 7,525
+   * - release-2
+     - 9048034, clean checkout (release 1.0.1)
+     - make signoff with the release bars
+     - +41.5
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 7,525
 
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),
 ``hold_and_ir.rst`` (eco-0 to grid-2), ``handoff_views.rst`` (the views and
-their checks) and ``release.rst`` (full-4, own-4 and release-1).
+their checks) and ``release.rst`` (full-4, own-4, release-1 and release-2).
 ``signoff.csv`` holds the main figures of full-4, written by the sign-off
 command's ``--record``; later runs are held to them within 2%.

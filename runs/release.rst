@@ -1,6 +1,6 @@
-==========================
-Release candidate and 1.0
-==========================
+=====================================
+Release candidate, 1.0 and 1.0.1
+=====================================
 
 Full-4 ran the whole sign-off command in the repository on the layout that
 the flow builds from 5935864 (the grid over the macros and the hold repair
@@ -166,3 +166,58 @@ the union grew by fewer windows with each one, so no further seeds were run.
 No marker was found, so none was fixed.
 
 Not run in release-1: DRC on the windows that no draw reached.
+
+Release 1.0.1
+=============
+
+Release 1.0.1 changes no RTL, constraint or layout script. The functional
+Liberty models take the arcs of ``core_rst_n`` from a second model written
+without clock latency at the pin's flop (``handoff_views.rst``), and a
+layout picture that fails now stops make. Release-2 ran
+``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 9048034, with a
+new ``build/`` link, an empty home folder and the locked folder beside the
+clone, so the lock was compared. The routed DEF came out byte for byte the
+one of release-1 (sha256 ca1b7255...). The GDS has the same size and differs
+only in the date fields of its library and structure records. The run took
+53 minutes, on a machine shared with other work::
+
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS segura_tq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS check-reset-x: control outputs known after 4 resets, unknown data outputs: none
+  PASS check-reset-x-netlist: control outputs known after 4 resets, unknown data outputs: scan_out
+  PASS check-scan: 8 chains shifted exactly (1121,1121,1120,1121,1121,1120,1121,1120 flops)
+  PASS check-clock-tree: SS latency 215 to 261 ps, skew 46; FF latency 131 to 158 ps, skew 27
+  PASS check-cells: SLVT 0.0% of 53220 cells (8725 LVT, 44495 RVT, 0 SLVT), utilization 56.3% of the L (24330 um2)
+  PASS check-liberty: 3645 port paths within 10 ps at ss, tt, ff in func, shift
+  PASS check-abutment: feed pins and M9 straps meet, and the feed path meets setup at SS and hold at FF from the Liberty views and flat
+
+``make signoff`` exited 0. Every figure of the sign-off run equals that of
+release-1 (setup +41.5 ps, hold +15.7 ps, IR 0.80%, 53,220 placed cells,
+86.3 mW, 100% and 90% of the mutants), as the record check confirms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release-1
+     - release-2
+   * - sign-off command
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - ``check-liberty``, worst ``core_rst_n`` difference
+     - +210.3 ps (SS), fail
+     - -0.02 ps (SS, TT, FF), pass
+   * - other checks of our own
+     - pass
+     - pass
+   * - ``make signoff``
+     - exit 2
+     - exit 0
+
+Not run in release-2: DRC on the windows that the default draw does not
+reach, as in release-1.
+

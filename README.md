@@ -8,21 +8,20 @@ The picture is the routed macro of release 1.0 (219.9 x 124.2 um, supply straps 
 
 ## Status
 
-This is release 1.0 of the macro, from commit 444d082. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit (release-1) rebuilt every stage from synthesis to GDS, byte for byte the layout of full-4, and the whole run of the `signoff` command with the release bars ended in **SIGNOFF PASS** (29 checks, lock and record compared). The checks of our own passed but for the Liberty check's one listed miss below, so `make signoff` ends with an error on it. The hand-off views (GDS, LEF abstract, netlists, Liberty and SPEF at SS, TT and FF, SDC of each mode) are built by `make views` into `build/segura_tq/views/` and described in `doc/integration.rst`.
+This is release 1.0.1 of the macro, from commit 9048034. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit (release-2) rebuilt every stage from synthesis to GDS, byte for byte the routed layout of release 1.0, and the whole run of the `signoff` command with the release bars ended in **SIGNOFF PASS** (29 checks, lock and record compared). Every check of our own passed, so `make signoff` exited 0. Release 1.0.1 differs from 1.0 only in its functional Liberty models, whose `core_rst_n` arcs now agree with flat timing (`runs/handoff_views.rst`), and in a make rule for the pictures. The hand-off views (GDS, LEF abstract, netlists, Liberty and SPEF at SS, TT and FF, SDC of each mode) are built by `make views` into `build/segura_tq/views/` and described in `doc/integration.rst`.
 
-The RTL is frozen at commit f357b20: later RTL changes need a reason from a report, a review or a failing test, named in the commit message. One has been made since (aa9867e, the unit queue's unreachable second entry).
+The RTL is frozen at the content of release 1.0 (commit f357b20 and the one later change aa9867e, the unit queue's unreachable second entry). A change of function after the release is made as an ECO on the routed database.
 
 The design is one flat level, so the sign-off run's timing is its flat timing.
 
 Open:
 
-- The Liberty check misses on one port path: in the functional models `core_rst_n` setup reads 210 ps (SS), 158 ps (TT) and 129 ps (FF) more slack than flat timing. The pin is bounded to one core period without clock latency, and no model arc can carry such a bound. Every other port path agrees within 8.4 ps. The item stands in `tb/pending`, and the integration notes tell the chip how to bound the pin.
 - DRC ran on the windows of 10 um that the sign-off command draws. Seven draws (the default and seeds 1 to 6) covered 148 of the 266 windows outside the notch (56%) with no marker; the rest of the die was not checked by the deck (`runs/release.rst`).
 - Every figure that rests on the SRAM and regfile views is an estimate, because the kit's views are typical only. In the table these are power, IR drop and the macro paths. The worst setup and hold paths do not pass through a macro.
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/README.rst`). full-4 is the whole sign-off run on the layout of 5935864, which release-1 rebuilt unchanged from 444d082; own-4 is the checks of our own on that layout.
+Figures name the run that made them (see `runs/README.rst`). full-4 is the whole sign-off run on the layout of 5935864, which release-1 (444d082) and release-2 (9048034) rebuilt unchanged; own-4 is the checks of our own on that layout, and release-2 ran them again with the same figures.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -48,7 +47,7 @@ Figures name the run that made them (see `runs/README.rst`). full-4 is the whole
 | DRC and LVS | clean | 0 router markers, drc and lvs pass | full-4 |
 | coverage of the RTL | 90% lines and branches | 100% and 100% (six listed exclusions) | full-4 |
 | mutants caught | 85% and 70% | 100% and 90% | full-4 |
-| Liberty port slacks against extracted timing | within 10 ps | within 8.4 ps on 606 of 607 functional and all 608 shift port paths at SS, TT and FF; `core_rst_n` setup misses by 210 ps at SS (open) | own-4 |
+| Liberty port slacks against extracted timing | within 10 ps | within 8.4 ps on all 3,645 port paths of both modes at SS, TT and FF (`core_rst_n` within 0.02 ps) | release-2 |
 | two-instance abutment, feed path at SS and FF | setup and hold met | setup +447.3 ps at SS, hold +88.1 ps at FF from the Liberty views (+448.2 and +88.1 flat); pins and straps meet | own-4 |
 
 ## Documents
