@@ -7,13 +7,15 @@ EQUIVALENCE_BUDGET ?= 1800
 
 # Register holds that gatesyn ref writes as a $pmux with an x default. Each
 # was traced to an if chain or case of exclusive branches in the RTL, whose
-# enable is off whenever the default is taken.
+# enable is off whenever the default is taken. The release 1.1 RTL has the
+# same 41, since its change adds no branch.
 EQUIVALENCE_X_DEFAULTS := 41
 
-# synthesis: $(1) netlist, $(2) stages folder, $(3) reports folder, $(4) log
+# synthesis: $(1) netlist, $(2) stages folder, $(3) reports folder, $(4) log,
+# and $(5) the RTL files if they are not the design's own
 define run_synthesis
 	env SYNTH_TOP=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="$(VT)" SYNTH_MACROS="$(MACROS)" \
-	    SYNTH_RTL="$(SYNTH_RTL)" SYNTH_SDC=$(SDC_FUNC) SIGNOFF_DIR=$(SIGNOFF_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	    SYNTH_RTL="$(or $(5),$(SYNTH_RTL))" SYNTH_SDC=$(SDC_FUNC) SIGNOFF_DIR=$(SIGNOFF_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    SYNTH_STAGES=$(2) SYNTH_REPORTS=$(3) SYNTH_NETLIST=$(1) NUM_THREADS=$(NUM_THREADS) \
 	    $(SYNTHESIS_TOOL) tools/synthesis.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(4)
@@ -34,7 +36,9 @@ define run_layout_check
 	    echo $$? > $(2).status
 endef
 
-# equivalence of the last netlist with the RTL: $(1) netlist, $(2) work folder
+# equivalence of the last netlist with the RTL: $(1) netlist, $(2) work folder,
+# and for an RTL other than the design's own, $(3) its files and $(4) its
+# synthesis stages
 # The reference leaves out the scan outputs, which the RTL ties low and the
 # chains drive, and the job holds scan_en low. Both resets are held for eight
 # cycles, which covers the core reset synchronizer and its crossing to the
@@ -43,9 +47,9 @@ define run_equivalence
 	rm -rf $(2) && mkdir -p $(2)/inputs
 	$(SYNTHESIS_TOOL) ref --top $(DESIGN) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
 	    --remove-port scan_out -o $(2)/inputs/reference.v --findings $(2)/reference_findings.txt \
-	    $(SYNTH_RTL) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
+	    $(or $(3),$(SYNTH_RTL)) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
 	python3 tools/equivalence_job.py --netlist $(1) --reference $(2)/inputs/reference.v \
-	    --hints $(RESULTS)/synth_stages --libs $(EQUIVALENCE_LIBS) --top $(DESIGN) \
+	    --hints $(or $(4),$(RESULTS)/synth_stages) --libs $(EQUIVALENCE_LIBS) --top $(DESIGN) \
 	    --clocks core_clk fabric_clk --resets core_rst_n=0 ahb_hresetn=0 --findings $(2)/reference_findings.txt \
 	    --x-defaults $(EQUIVALENCE_X_DEFAULTS) --budget $(EQUIVALENCE_BUDGET) --threads $(NUM_THREADS) --work $(2)
 	cd $$(realpath $(2)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; \
