@@ -51,7 +51,8 @@ export PLACE_DENSITY
 STAGES := floorplan macros pins scan_swap power global_place scan_stitch place cts global_route route eco final
 FLOW_COMMON := flow/libraries.tcl $(SDC_FUNC)
 
-.PHONY: all synth $(STAGES) timing paths power-modes gds image pictures views checks equivalence early ci ci-flow ci-signoff signoff clean FORCE
+.PHONY: all synth $(STAGES) timing paths power-modes gds image pictures views release-views checks equivalence early ci ci-flow \
+    ci-signoff signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: checks timing gds
@@ -228,7 +229,8 @@ $(RESULTS)/final_%.png: $(RESULTS)/final_%.png.sha256
 
 # Hand-off views
 # GDS, LEF abstract, netlists and the SDC of each mode, SPEF at SS, TT and FF,
-# and Liberty for each mode at each corner, all from the routed macro. Each
+# and Liberty for each mode at each corner, all from the routed macro of one
+# release (make views writes those of both, see Release 1.1 below). Each
 # corner is written in a session of its own, which writes the functional model
 # and then the shift model. The SS session also writes the views that do not
 # depend on the corner. The views are then held to the routed DEF.
@@ -241,7 +243,7 @@ corner_views = $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode)_$(1).lib)
 DESIGN_VIEWS := $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_phys.v \
     $(VIEWS)/$(DESIGN)_func.sdc $(VIEWS)/$(DESIGN)_shift.sdc
 
-views: $(VIEWS)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(call corner_views,$(corner))) $(DESIGN_VIEWS) \
+release-views: $(VIEWS)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(call corner_views,$(corner))) $(DESIGN_VIEWS) \
         $(RESULTS)/final.def scripts/check_views.py
 	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --def $(RESULTS)/final.def \
 	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) | tee $(REPORTS)/check_views.txt; exit $${PIPESTATUS[0]}
@@ -310,7 +312,7 @@ early: $(RESULTS)/placed.def
 ci-flow: checks equivalence early
 
 # CI runs every step, even after a failure, and ends with one count.
-CI_STEPS := ci-signoff checks equivalence early
+CI_STEPS := ci-signoff ci-eco-signoff checks equivalence early
 
 ci:
 	@passed=0; failed=0; \
@@ -327,16 +329,23 @@ ci:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# The whole sign-off from a clean build: every stage to the GDS, the sign-off
-# command and the checks of our own.
+# The whole sign-off from a clean build: every stage of release 1.0.1 to the
+# GDS, the ECO of release 1.1 on its routed database, the views of both, the
+# sign-off command on each and the checks of our own on each. A failure of one
+# release's sign-off does not stop the other's.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(RESULTS)
-	$(MAKE) --no-print-directory all image pictures paths views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
+	rm -rf $(RESULTS) $(ECO_RESULTS)
+	$(MAKE) --no-print-directory all image pictures paths release-views
+	$(MAKE) --no-print-directory release-1.1
+	$(MAKE) --no-print-directory eco-views check-lef-eco eco-equivalence
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	exit $$status
 
 # Checks of our own
@@ -440,5 +449,38 @@ check-abutment: $(VIEW_NETLIST) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func_s
 	@python3 scripts/check_abutment.py verdict --folder $(CHECKS_DIR)/$@ --lef $(VIEWS)/$(DESIGN).lef \
 	    --top $(DESIGN)
 
+# Release 1.1
+# The ECO's patched sources and its layout stage on the routed database of
+# release 1.0.1 stand in their own includes. Its views and the checks of our
+# own run in a second make whose results folder is the ECO's. That make takes
+# the ECO's final files as they are, because the ECO's own rules make them.
+include eco/sources.mk
+ifneq ($(RESULTS),$(ECO_RESULTS))
+include eco/layout.mk
+endif
+
+ECO_OUTPUTS := $(addprefix $(ECO_RESULTS)/,final.odb final.def final.v final.spef final.gds)
+eco_make = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) SYNTH_RTL="$(ECO_RTL)" $(addprefix -o ,$(ECO_OUTPUTS))
+
+.PHONY: eco-views eco-own-checks check-lef-eco
+
+views: release-views eco-views check-lef-eco
+
+eco-views: release-1.1
+	$(eco_make) release-views
+
+eco-own-checks: eco-views
+	$(eco_make) -k own-checks
+
+# The chip's floorplan takes the abstract of release 1.0.1, so the abstract
+# of release 1.1 must be the same file: pins, obstructions and outline.
+check-lef-eco: release-views eco-views
+	@if cmp $(VIEWS)/$(DESIGN).lef $(ECO_RESULTS)/views/$(DESIGN).lef; then \
+	    echo "PASS check-lef-eco: the abstracts of releases 1.0.1 and 1.1 are the same file"; \
+	else \
+	    diff $(VIEWS)/$(DESIGN).lef $(ECO_RESULTS)/views/$(DESIGN).lef | head -20; \
+	    echo "FAIL check-lef-eco: the abstract of release 1.1 differs from that of release 1.0.1"; exit 1; \
+	fi
+
 clean:
-	rm -rf $(RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS)

@@ -341,6 +341,37 @@ created at the chip's own sources, the names of pins and ports must take the
 instance path, and the port delays, drivers and loads must be replaced by
 those of the real neighbours.
 
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on the routed macro of release 1.0.1. Two
+things change, both visible to software and to the result receiver:
+
+* the header beat of every result packet carries CONFIG.lane_id in bits
+  [21:19], so that a receiver that merges the eight lanes' streams into one
+  queue can tell the packets apart without a port for each lane;
+* the ID register reads 0x5E67_0002 in place of 0x5E67_0001, so that software
+  can tell the two releases apart.
+
+The interface specification gives the rule for a write of CONFIG.lane_id
+while packets are in flight. A receiver that keeps the lane ids fixed after
+reset, as the array does, sees every packet of a lane carry that lane's id.
+
+Nothing else changes. The outline, the pins and their order, the abstract,
+the clock tree and the place of every cell of release 1.0.1 are kept, so the
+chip's floorplan, its pin routing and its clock planning stay as they are.
+The LEF abstract of release 1.1 is the same file as that of 1.0.1
+(``make check-lef-eco``). The edit adds four cells and widens three gates in
+place, and only 23 nets are routed again. The Liberty models, SPEF, netlists
+and GDS of release 1.1 are written from its own routed database into
+``build/segura_tq_eco/views/``, and the Liberty and abutment checks run on
+them as on the base.
+
+Each release is built from the same checkout. ``make`` builds release 1.0.1,
+``make eco`` builds release 1.1 on it, and ``make signoff`` builds both from a
+clean build folder and signs off each. The record of the edit, its timing and
+its sign-off is ``runs/eco_release_1_1.rst``.
+
 Known limits
 ============
 
