@@ -17,3 +17,21 @@ segura_tq,timed_endpoints,38394
 segura_tq,unit16_cycles_at_8,2933
 segura_tq,unit32_cycles_at_8,21735
 segura_tq,wire_length_um,343254
+segura_tq_eco,bench_macs_per_engine,8
+segura_tq_eco,bench_unit16_cycles,2933
+segura_tq_eco,bench_unit32_cycles,21735
+segura_tq_eco,cell_area_um2,7525.47
+segura_tq_eco,core_area_um2,26571.5
+segura_tq_eco,die_area_um2,27310.1
+segura_tq_eco,excepted_endpoints,160
+segura_tq_eco,exceptions,10
+segura_tq_eco,hold_slack_ns,0.015668
+segura_tq_eco,max_delays_ns,1
+segura_tq_eco,period_ns,1
+segura_tq_eco,power_mw,86.3464
+segura_tq_eco,setup_slack_ns,0.041483
+segura_tq_eco,synth_cells,46495
+segura_tq_eco,timed_endpoints,38394
+segura_tq_eco,unit16_cycles_at_8,2933
+segura_tq_eco,unit32_cycles_at_8,21735
+segura_tq_eco,wire_length_um,343812
