@@ -492,6 +492,14 @@ column, so each raster beat of four levels needs four level words. A 32x32
 packet takes about 1,290 cycles and a 16x16 packet about 330 with
 ``result_ready`` held high.
 
+From release 1.1 the header also carries the lane id in bits [21:19]. The
+result unit takes it straight from CONFIG.lane_id in the cycle that it pushes
+the header beat into its output queue, not from the unit's context. That was
+the smallest change to make on the routed macro: three gates that already
+form the queue's input for those bits take one more term each. The outcome of
+a lane id write while packets are in flight is given in the interface
+specification.
+
 Sequencer and unit context
 --------------------------
 

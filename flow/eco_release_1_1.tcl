@@ -353,8 +353,9 @@ proc swap_cell {inst master_name} {
 # both read alike.
 proc slack_line {label} {
     set scenes {ss ff shift_ss shift_ff}
-    set fields [lmap scene $scenes {format "%s setup %.2f hold %.2f" $scene \
-        [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]}
+    set fields [lmap scene $scenes {
+        format "%s setup %.2f hold %.2f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]
+    }]
     return "eco $label: [join $fields {, }]"
 }
 
