@@ -143,10 +143,38 @@ that decided something.
      - 0
      - 0
      - 7,525
+   * - eco-full
+     - release 1.1 stage of 3580fef on the layout of release-2
+     - whole sign-off run of release 1.1, SIGNOFF OPEN (rtl, tool row), recorded
+     - +41.5
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 7,525
+   * - release-3 (first try)
+     - c07db54, clean checkout
+     - make signoff of both releases; stopped at the release 1.1 stage on a Tcl bracket error
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,525 (release 1.0.1)
+   * - release-3
+     - 8bcbbb0, clean checkout (releases 1.0.1 and 1.1)
+     - make signoff of both releases: 1.0.1 SIGNOFF PASS, 1.1 SIGNOFF OPEN (rtl, tool row)
+     - +41.5 (both)
+     - 0
+     - +15.7 (both)
+     - 0
+     - 0
+     - 7,525 (both)
 
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),
 ``hold_and_ir.rst`` (eco-0 to grid-2), ``handoff_views.rst`` (the views and
-their checks) and ``release.rst`` (full-4, own-4, release-1 and release-2).
+their checks) and ``release.rst`` (full-4, own-4, release-1 and release-2) and
+``eco_release_1_1.rst`` (eco-1, eco-full, eco-own and release-3).
 ``signoff.csv`` holds the main figures of full-4, written by the sign-off
 command's ``--record``; later runs are held to them within 2%.

@@ -1,6 +1,6 @@
-=======================================
+========================================
 Release 1.1: the ECO on the routed macro
-=======================================
+========================================
 
 Release 1.1 puts CONFIG.lane_id into bits [21:19] of every result header and
 reads the ID register as 0x5E67_0002. The RTL change is
@@ -168,3 +168,35 @@ The views of release 1.1 were written and checked as the base's (eco-own)::
 
 Not run: DRC on the windows that the default draw does not reach, as for the
 base.
+
+Release-3: both releases from a clean checkout
+==============================================
+
+Release-3 ran ``make signoff`` on a clean clone of 8bcbbb0 with a new
+``build/`` link, an empty home folder and the locked folder beside the clone.
+A first try on c07db54 had stopped at the release 1.1 stage, on a bracket
+that a rewrite of the stage's slack line had left inside an ``lmap`` body;
+8bcbbb0 mends it, and the stage then gave the same database as before.
+
+The flow rebuilt release 1.0.1 from synthesis with its routed DEF byte for
+byte that of release-2 (sha256 ca1b7255...), then release 1.1 on it, whose
+routed DEF is byte for byte that of eco-1 (sha256 d7f90f7b...). The whole run
+took 75 minutes::
+
+  PASS check-lef-eco: the abstracts of releases 1.0.1 and 1.1 are the same file
+  Verdict: EQUIVALENT (exit 0) ... (make eco-equivalence, 87 s)
+  SIGNOFF PASS segura_tq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS check-reset-x, check-reset-x-netlist, check-scan, check-clock-tree, check-cells, check-liberty, check-abutment (release 1.0.1)
+  OPEN  rtl          5 of 6 items passed
+  PASS  goals        7 of 7 items passed
+  PASS  faults       2 of 2 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF OPEN segura_tq_eco (not signed off): 30 passed; open: rtl; not applicable: antenna, rebuilt, levels
+  PASS check-reset-x, check-reset-x-netlist, check-scan, check-clock-tree, check-cells, check-liberty, check-abutment (release 1.1)
+
+``make signoff`` exited 0, since the one open item of release 1.1 stands in
+``tb/pending``. The rtl check failed as in eco-full, on the same 128
+registers of the engines with 924 and 897 registers left without a partner,
+and the record check found every figure of release 1.1 within 2% of
+eco-full's.
+
