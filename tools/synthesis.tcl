@@ -25,7 +25,18 @@ foreach macro $env(SYNTH_MACROS) {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* SDF*}
 
 # sources
-read_rtl -top $top {*}$env(SYNTH_RTL)
+# Bits of unpacked arrays are named by element unless SYNTH_NAMES gives the
+# style of another reader: slang names them by first index and bit, as the
+# sign-off command's RTL reader does, so that its rtl check pairs them.
+set read_options {}
+if {[info exists env(SYNTH_NAMES)] && $env(SYNTH_NAMES) ne ""} {
+    set array_styles [dict create verilog words slang bits flat registers]
+    if {![dict exists $array_styles $env(SYNTH_NAMES)]} {
+        error "synthesis: unknown SYNTH_NAMES '$env(SYNTH_NAMES)'"
+    }
+    lappend read_options -arrays [dict get $array_styles $env(SYNTH_NAMES)]
+}
+read_rtl -top $top {*}$read_options {*}$env(SYNTH_RTL)
 
 # registers
 # Registers keep their RTL names and polarity so that equivalence pairs them by

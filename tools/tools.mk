@@ -12,11 +12,13 @@ EQUIVALENCE_BUDGET ?= 1800
 EQUIVALENCE_X_DEFAULTS := 41
 
 # synthesis: $(1) netlist, $(2) stages folder, $(3) reports folder, $(4) log,
-# and $(5) the RTL files if they are not the design's own
+# and $(5) the RTL files if they are not the design's own. SYNTH_NAMES, where
+# set, names the bits of unpacked arrays in that reader's style (verilog,
+# slang or flat), in the netlist and in the equivalence reference alike.
 define run_synthesis
 	env SYNTH_TOP=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="$(VT)" SYNTH_MACROS="$(MACROS)" \
 	    SYNTH_RTL="$(or $(5),$(SYNTH_RTL))" SYNTH_SDC=$(SDC_FUNC) SIGNOFF_DIR=$(SIGNOFF_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	    SYNTH_STAGES=$(2) SYNTH_REPORTS=$(3) SYNTH_NETLIST=$(1) NUM_THREADS=$(NUM_THREADS) \
+	    SYNTH_STAGES=$(2) SYNTH_REPORTS=$(3) SYNTH_NETLIST=$(1) NUM_THREADS=$(NUM_THREADS) SYNTH_NAMES=$(SYNTH_NAMES) \
 	    $(SYNTHESIS_TOOL) tools/synthesis.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(4)
 endef
@@ -46,7 +48,8 @@ endef
 define run_equivalence
 	rm -rf $(2) && mkdir -p $(2)/inputs
 	$(SYNTHESIS_TOOL) ref --top $(DESIGN) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) \
-	    --remove-port scan_out -o $(2)/inputs/reference.v --findings $(2)/reference_findings.txt \
+	    --remove-port scan_out $(if $(SYNTH_NAMES),--names $(SYNTH_NAMES)) \
+	    -o $(2)/inputs/reference.v --findings $(2)/reference_findings.txt \
 	    $(or $(3),$(SYNTH_RTL)) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
 	python3 tools/equivalence_job.py --netlist $(1) --reference $(2)/inputs/reference.v \
 	    --hints $(or $(4),$(RESULTS)/synth_stages) --libs $(EQUIVALENCE_LIBS) --top $(DESIGN) \
