@@ -25,6 +25,8 @@ MACROS := fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 # synthesis settings
 VT ?= LVT RVT
 SYNTH_EFFORT ?= medium
+# names of the bits of unpacked arrays, by element unless set (tools/tools.mk)
+SYNTH_NAMES ?=
 
 # layout settings
 PLACE_DENSITY ?= 0.62
@@ -35,6 +37,8 @@ EQUIVALENCE_LIBS = $(foreach vt,$(VT),$(foreach group,$(LIBERTY_GROUPS),\
     $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
 include tools/tools.mk
+
+comma := ,
 
 # settings that the layout scripts read
 export PLATFORM_DIR
@@ -81,7 +85,7 @@ equivalence: $(RESULTS)/equivalence.ok
 FORCE:
 
 # synthesis
-$(RESULTS)/synth.v.sha256: STAMP_SETTINGS = $(VT) $(SYNTH_EFFORT) $(NUM_THREADS) $(MACROS)
+$(RESULTS)/synth.v.sha256: STAMP_SETTINGS = $(strip $(VT) $(SYNTH_EFFORT) $(NUM_THREADS) $(MACROS) $(SYNTH_NAMES))
 $(RESULTS)/synth.v.sha256: $(SYNTH_RTL) $(SDC_FUNC) tools/synthesis.tcl tools/tools.mk
 
 $(RESULTS)/synth.v: $(RESULTS)/synth.v.sha256
@@ -253,7 +257,9 @@ release-views: $(VIEWS)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(call co
 # driver's delay (about 25 ps) into every arc. Ours was seen not to, so the
 # copies are a guard. The data inputs keep their driver, and a copy is
 # refused if a set_driving_cell line could still reach a clock port.
-$(RESULTS)/views_%.sdc: constraints/$(DESIGN)_%.sdc
+$(RESULTS)/views_func.sdc: $(SDC_FUNC)
+$(RESULTS)/views_shift.sdc: $(SDC_SHIFT)
+$(VIEW_SDCS):
 	@mkdir -p $(@D)
 	sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@.new
 	@if grep '^set_driving_cell' $@.new | grep -qv -- '\[all_inputs -no_clocks\]$$'; then \
@@ -305,23 +311,37 @@ $(RESULTS)/equivalence.ok: $(RESULTS)/place.v $(SYNTH_RTL) tools/equivalence_job
 	@echo "equivalence $$(( $$(date +%s) - $$(cat $(LOGS)/equivalence.start) )) s" | tee $(REPORTS)/equivalence.time
 	touch $@
 
-# constraints and taps of the placed design
+# constraints and taps of the placed design, in a folder of the design's own
 early: $(RESULTS)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/placed.def --out $(RESULTS)/early
 
 ci-flow: checks equivalence early
 
-# CI runs every step, even after a failure, and ends with one count.
-CI_STEPS := ci-signoff ci-eco-signoff checks equivalence early
+# CI runs every step, even after a failure, and ends with one count. The
+# steps run in three lanes side by side, each lane in its order: the sign-off
+# command's source and bench checks of the three designs, the flow of release
+# 1.0.1 through placement, and that of the 1.1 GHz grade. Release 1.1 shares
+# release 1.0.1's placement. The patched sources that two lanes read are made
+# first. Each step's output goes to its log, which is printed when all end.
+CI_LANES := ci-signoff,ci-eco-signoff,ci-grade-signoff checks,equivalence,early \
+    grade-checks,grade-equivalence,grade-early
+CI_LOGS := $(BUILD)/ci
 
 ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@for lane in eco-sources $(CI_LANES); do \
+	    ( for step in $${lane//,/ }; do \
+	        if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
+	            echo passed > $(CI_LOGS)/$$step.status; else echo failed > $(CI_LOGS)/$$step.status; fi; \
+	    done ) & \
+	    if [ $$lane = eco-sources ]; then wait; fi; \
+	done; wait
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
-	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step failed"; \
-	    fi; \
+	for step in eco-sources $(subst $(comma), ,$(CI_LANES)); do \
+	    cat $(CI_LOGS)/$$step.log; \
+	    status=$$(cat $(CI_LOGS)/$$step.status 2>/dev/null || echo failed); \
+	    echo "ci: $$step $$status"; \
+	    if [ $$status = passed ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -330,22 +350,27 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # The whole sign-off from a clean build: every stage of release 1.0.1 to the
-# GDS, the ECO of release 1.1 on its routed database, the views of both, the
-# sign-off command on each and the checks of our own on each. A failure of one
-# release's sign-off does not stop the other's.
+# GDS, the ECO of release 1.1 on its routed database, every stage of the
+# 1.1 GHz grade (release 1.2) to the GDS, the views of all three, the sign-off
+# command on each and the checks of our own on each. A failure of one
+# design's sign-off does not stop the others'.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(RESULTS) $(ECO_RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS)
 	$(MAKE) --no-print-directory all image pictures paths release-views
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory eco-views check-lef-eco eco-equivalence
+	$(MAKE) --no-print-directory release-1.2
+	$(MAKE) --no-print-directory grade-views check-lef-grade grade-equivalence
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k grade-own-checks || status=1; \
 	exit $$status
 
 # Checks of our own
@@ -425,7 +450,8 @@ check-liberty: $(VIEW_NETLIST) $(VIEW_LIBERTY) $(VIEW_SPEF) $(SDC_FUNC) $(SDC_SH
 	    --output $(CHECKS_DIR)/$@/boundary.v
 	@for corner in $(VIEW_CORNERS); do for mode in $(VIEW_MODES); do for view in flat model; do \
 	    session=$(CHECKS_DIR)/$@/$${view}_$${corner}_$${mode}; \
-	    CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_SDC=constraints/$(DESIGN)_$$mode.sdc \
+	    if [ $$mode = func ]; then sdc=$(SDC_FUNC); else sdc=$(SDC_SHIFT); fi; \
+	    CHECK_VIEW=$$view CHECK_CORNER=$$corner CHECK_SDC=$$sdc \
 	    CHECK_NETLIST=$(VIEW_NETLIST) CHECK_SPEF=$(VIEWS)/$(DESIGN)_$$corner.spef \
 	    CHECK_LIBERTY=$(VIEWS)/$(DESIGN)_$${mode}_$$corner.lib CHECK_WRAPPER=$(CHECKS_DIR)/$@/boundary.v \
 	    CHECK_TABLE=$$session.txt $(call run_layout_check,scripts/check_liberty.tcl,$$session.log); \
@@ -455,8 +481,9 @@ check-abutment: $(VIEW_NETLIST) $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_func_s
 # own run in a second make whose results folder is the ECO's. That make takes
 # the ECO's final files as they are, because the ECO's own rules make them.
 include eco/sources.mk
-ifneq ($(RESULTS),$(ECO_RESULTS))
+ifeq ($(RESULTS),$(BUILD)/$(DESIGN))
 include eco/layout.mk
+include grade/segura_tq_1100.mk
 endif
 
 ECO_OUTPUTS := $(addprefix $(ECO_RESULTS)/,final.odb final.def final.v final.spef final.gds)
@@ -464,7 +491,7 @@ eco_make = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) SYNTH_RTL="$(ECO_
 
 .PHONY: eco-views eco-own-checks check-lef-eco
 
-views: release-views eco-views check-lef-eco
+views: release-views eco-views check-lef-eco grade-views check-lef-grade
 
 eco-views: release-1.1
 	$(eco_make) release-views
@@ -474,13 +501,19 @@ eco-own-checks: eco-views
 
 # The chip's floorplan takes the abstract of release 1.0.1, so the abstract
 # of release 1.1 must be the same file: pins, obstructions and outline.
-check-lef-eco: release-views eco-views
-	@if cmp $(VIEWS)/$(DESIGN).lef $(ECO_RESULTS)/views/$(DESIGN).lef; then \
-	    echo "PASS check-lef-eco: the abstracts of releases 1.0.1 and 1.1 are the same file"; \
+# check_same_lef: $(1) the check's name, $(2) the other abstract, $(3) what
+# it is the abstract of
+define check_same_lef
+	@if cmp $(VIEWS)/$(DESIGN).lef $(2); then \
+	    echo "PASS $(1): the abstracts of release 1.0.1 and $(3) are the same file"; \
 	else \
-	    diff $(VIEWS)/$(DESIGN).lef $(ECO_RESULTS)/views/$(DESIGN).lef | head -20; \
-	    echo "FAIL check-lef-eco: the abstract of release 1.1 differs from that of release 1.0.1"; exit 1; \
+	    diff $(VIEWS)/$(DESIGN).lef $(2) | head -20; \
+	    echo "FAIL $(1): the abstract of $(3) differs from that of release 1.0.1"; exit 1; \
 	fi
+endef
+
+check-lef-eco: release-views eco-views
+	$(call check_same_lef,check-lef-eco,$(ECO_RESULTS)/views/$(DESIGN).lef,release 1.1)
 
 clean:
-	rm -rf $(RESULTS) $(ECO_RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS)

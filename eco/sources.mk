@@ -19,6 +19,9 @@ $(ECO_RTL): $(ECO_SOURCES) ;
 # a single rename, so a patch that fails leaves the old copy as it was, and a
 # run that reads the copy meanwhile never finds it missing. A hunk that needs
 # fuzz is refused, and any refused hunk fails the target.
+# The stamp takes no settings of the target that asks for the copy, such as a
+# synthesis that reads it, so that every make sees the same sum.
+$(ECO_RESULTS)/src.sha256: STAMP_SETTINGS =
 $(ECO_RESULTS)/src.sha256: $(ECO_COPIED) $(ECO_PATCHES) eco/sources.mk
 
 $(ECO_SOURCES): $(ECO_RESULTS)/src.sha256
