@@ -65,6 +65,9 @@ names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hsize", "ahb_htrans[0]"]
 reason = "every access is a 32-bit word access, so the byte address and the size are not used, and htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
 
 # clock-domain crossings
+# The grade's synthesis names a register that drives its module's output port
+# straight after that port, so the internal core reset register of the reset
+# synchronizer, rst_q in the RTL, is u_reset_sync.rst in this netlist.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
@@ -74,7 +77,7 @@ reason = "asynchronous core reset pin, taken only by the two pin flops of the re
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_bridge.req"]
-gated_by = ["u_reset_sync.rst_q"]
+gated_by = ["u_reset_sync.rst"]
 reason = "four-phase request level from the fabric side, two-flop synchronizer cleared by the internal core reset"
 
 [[crossing]]
@@ -84,7 +87,7 @@ reason = "four-phase acknowledge level from the core side, two-flop synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reset_sync.rst_q"]
+from = ["u_reset_sync.rst"]
 reason = "internal core reset seen by the bridge, which answers ERROR while it is set"
 
 [[crossing]]
