@@ -30,6 +30,9 @@ SYNTH_NAMES ?=
 
 # layout settings
 PLACE_DENSITY ?= 0.62
+# 1 repairs slew, capacitance and fanout after the routed hold repair
+ROUTED_DESIGN_RULES ?=
+export ROUTED_DESIGN_RULES
 
 LIBERTY_GROUPS := SEQ INVBUF SIMPLE AO OA
 EQUIVALENCE_LIBS = $(foreach vt,$(VT),$(foreach group,$(LIBERTY_GROUPS),\
@@ -99,7 +102,7 @@ $(RESULTS)/synth.v: $(RESULTS)/synth.v.sha256
 # Each stage reads the previous stage's database and writes its own, with a
 # DEF where another tool reads the result.
 define layout_stage
-$(RESULTS)/$(1).odb.sha256: STAMP_SETTINGS = $(VT) $(NUM_THREADS) $(PLACE_DENSITY)
+$(RESULTS)/$(1).odb.sha256: STAMP_SETTINGS = $(strip $(VT) $(NUM_THREADS) $(PLACE_DENSITY) $(ROUTED_DESIGN_RULES))
 $(RESULTS)/$(1).odb.sha256: $(2) flow/$(1).tcl $(FLOW_COMMON)
 
 $(RESULTS)/$(1).odb $(3) &: $(RESULTS)/$(1).odb.sha256

@@ -43,6 +43,16 @@ foreach inst [$block getInsts] {
 set hold_margin 14
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+
+# Design rules after the hold repair
+# A hold buffer put in front of a net that fans out to macro pins can be too
+# weak for the routed wire: in the 1.1 GHz grade one BUFx2 drove eleven
+# regfile mask pins over 33 um at 463 ps of slew, over the 320 ps limit. Where
+# ROUTED_DESIGN_RULES is 1, the slew, capacitance and fanout limits are
+# repaired on the routed parasitics before the edits are placed and routed.
+if {[info exists ::env(ROUTED_DESIGN_RULES)] && $::env(ROUTED_DESIGN_RULES) == 1} {
+    repair_design_rules -case_ports -slew_margin 15
+}
 detailed_placement
 global_connect
 
@@ -91,6 +101,7 @@ set after [slack_line after]
 puts $after
 report_checks -scenes ff -path_delay min -group_path_count 20 -format summary > $reports/eco_after_ff_hold.txt
 report_checks -scenes shift_ff -path_delay min -group_path_count 20 -format summary > $reports/eco_after_shift_ff_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.txt
 report_design_area
 set file [open $reports/eco_figures.txt w]
 puts $file "$before\n$after\neco: $added cells added, $changed moved or resized, [dict size $touched] nets routed again"

@@ -16,16 +16,18 @@ GRADE_SIGNOFF_CONFIG := signoff/$(GRADE).toml
 # run (runs/grade_1100.rst). Synthesis maps for the grade's own period, from
 # LVT and RVT: the placed paths met 909 ps without SLVT. Registers keep the
 # names that the sign-off command's RTL reader gives the bits of unpacked
-# arrays, so that its rtl check pairs every register by name.
+# arrays, so that its rtl check pairs every register by name. Slew is repaired
+# again after the routed hold repair (flow/eco.tcl).
 GRADE_VT ?= LVT RVT
 GRADE_SYNTH_NAMES ?= slang
 GRADE_PLACE_DENSITY ?= 0.62
+GRADE_ROUTED_DESIGN_RULES ?= 1
 GRADE_FLOW_SETTINGS ?=
 
 grade_make = $(MAKE) --no-print-directory RESULTS=$(GRADE_RESULTS) SYNTH_RTL="$(ECO_RTL)" \
     SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
     VT="$(GRADE_VT)" SYNTH_NAMES=$(GRADE_SYNTH_NAMES) PLACE_DENSITY=$(GRADE_PLACE_DENSITY) \
-    $(GRADE_FLOW_SETTINGS)
+    ROUTED_DESIGN_RULES=$(GRADE_ROUTED_DESIGN_RULES) $(GRADE_FLOW_SETTINGS)
 
 .PHONY: release-1.2 grade-place grade-views grade-own-checks grade-equivalence grade-paths check-lef-grade \
     ci-grade-signoff ci-grade-flow
