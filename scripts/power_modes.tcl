@@ -191,6 +191,12 @@ set_power_activity -pins $gate_outputs -activity 0 -duty 0
 set idle_rates [clock_pin_rates $clock_pins]
 set idle [power_groups ss]
 
+# The clock frequencies of the functional SDC, for the report (ps periods)
+proc clock_mhz {name} {
+    format "%.0f MHz" [expr {1e6 / [get_property [get_clocks $name] period]}]
+}
+set idle_clocks "[clock_mhz core_clk], [clock_mhz fabric_clk]"
+
 # report
 proc power_line {mode clocks groups} {
     format "%-6s  %-17s  %6.2f  %8.2f  %9.2f  %7.2f  %13.2f  %9.2f  %5.2f  %14.2f" $mode $clocks \
@@ -226,7 +232,7 @@ set lines [list \
     "of their inputs, and their leakage. Nothing holds their enables low in shift, so they can be" \
     "accessed at random, and that energy is not in the views." \
     "" \
-    "Idle lane: the functional SDC, with core_clk at 1 GHz, fabric_clk at 400 MHz, scan_en and" \
+    "Idle lane: the functional SDC, with core_clk at [clock_mhz core_clk], fabric_clk at [clock_mhz fabric_clk], scan_en and" \
     "test_mode low and the resets released. CONFIG.enable is low, no unit is in flight and no register" \
     "is accessed, so all six gates (both engines, quantizer, cost, result and register file) are" \
     "closed. No data moves (register outputs at activity 0, duty 0.5, inputs held). The clock tree runs" \
@@ -238,7 +244,7 @@ set lines [list \
     "" \
     "mode    clocks              total  internal  switching  leakage  clock network  registers  logic  SRAMs, regfiles (mW)" \
     [power_line shift "100 MHz, 100 MHz" $shift] \
-    [power_line idle "1 GHz, 400 MHz" $idle] \
+    [power_line idle $idle_clocks $idle] \
     "" \
     "The clock network is the tree's buffers and the six gates. The registers count their clock pins." \
     "" \
