@@ -146,6 +146,45 @@ reference model.
        unit that finds none is dropped with both halves unchanged.
      - ``enable`` run
 
+The plan of the 1.1 GHz grade (release 1.2) was worked through with
+concrete cases before its implementation, and two failing cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Port budgets written as a share of the period shrink with the clock.
+       The east ports' 450 ps is 45% of 1.0 ns; at 909 ps the same share is
+       409 ps, so the east neighbour would get 409 ps where the
+       specification promises 450.
+     - high
+     - The grade keeps every port budget in picoseconds as at 1.0 GHz (feed
+       in 450, feed out 550, east 450 each way, AHB 1.0 ns), and the macro
+       takes the shorter period inside itself (359 ps for the feed outputs,
+       459 ps for the inputs).
+     - the sign-off command's sdc check of the grade against its locked
+       limits, and the two-instance abutment check between two copies of
+       the grade at SS and FF (grade-full-3, grade-own-4)
+   * - G2
+     - The worst path's budget counted on the 48 ps difference between the
+       launch clock (260 ps) and the capture clock (212 ps) of release
+       1.0.1's worst path, as if a balanced tree would give it back. About
+       23.5 ps of it is the 5% derate on about 235 ps of latency, which no
+       balancing removes, so with the 868 ps data path the path would still
+       miss at 909 ps.
+     - high
+     - The data path itself must lose at least 25 ps: the grade is
+       synthesized for the 909 ps period, from LVT and RVT, and its worst
+       path is judged after routing with the derate in place.
+     - the sign-off command's slack check of the grade at SS (grade-1,
+       grade-full-1, grade-full-3)
+
 Two points were not faults as written and went into the plan as decisions.
 The clock tree is LVT, because an RVT tree from the mid-west pin estimates
 about 440 ps at SS, over the 350 ps limit. The level word layout is stated

@@ -368,9 +368,105 @@ and GDS of release 1.1 are written from its own routed database into
 them as on the base.
 
 Each release is built from the same checkout. ``make`` builds release 1.0.1,
-``make eco`` builds release 1.1 on it, and ``make signoff`` builds both from a
-clean build folder and signs off each. The record of the edit, its timing and
+``make release-1.1`` builds release 1.1 on it, and ``make signoff`` builds
+every release from a clean build folder and signs off each. The record of the edit, its timing and
 its sign-off is ``runs/eco_release_1_1.rst``.
+
+Release 1.2: the 1.1 GHz grade
+==============================
+
+Release 1.2 adds a second hardened grade of the lane, ``segura_tq_1100``,
+for a column of lanes clocked at 1.1 GHz. It has the function of release 1.1
+(the lane id in the header, ID 0x5E67_0002) and is implemented from
+synthesis for a 909 ps core clock. Releases 1.0.1 and 1.1 are unchanged and
+are built from the same checkout byte for byte.
+
+Choosing a grade
+----------------
+
+A chip whose column runs at 1.0 GHz takes release 1.1 (or 1.0.1, without
+the lane id). A chip whose column runs at 1.1 GHz takes the grade. The
+1.0 GHz releases are not timed above 1.0 GHz and must not be clocked faster.
+Clocked at 1.0 GHz, the grade's setup margins only grow, since its port
+budgets are the same in picoseconds and hold does not depend on the period,
+but it was signed off at 909 ps only. All eight copies of a column are of one grade, because the
+feed path between abutted copies is checked between two copies of the same
+grade. The views of both carry the cell name ``segura_tq``, so a chip
+takes the views of one grade into its build.
+
+What is the same
+----------------
+
+* The outline, notch, pins, pin order and supply straps. The grade's LEF
+  abstract is the same file as that of release 1.0.1
+  (``make check-lef-grade``), so the chip's floorplan, array sites, pin
+  routing and grid do not change with the grade.
+* The function, registers, reset behaviour and cycle counts of release 1.1,
+  and the throughput in cycles (21,735 cycles for a 32x32 unit and 2,933 for
+  a 16x16 unit at eight multiply-accumulators per engine).
+* The port budgets in picoseconds: feed in 450 ps, feed out 550 ps, result
+  stream and credit 450 ps each way, AHB 1.0 ns. The neighbours' paths keep
+  their budgets; the macro takes the shorter period inside itself.
+* Scan: eight chains, shifted at 100 MHz with the shift models.
+
+What differs
+------------
+
+* The core clock: the grade's constraints clock ``core_clk`` at 909 ps, and
+  its crossings and reset pin are bounded by 909 ps. Its functional SDC
+  view is ``build/segura_tq_1100/views/segura_tq_func.sdc``.
+* The Liberty models, SPEF and netlists: the grade is a different netlist
+  and layout (synthesized for 909 ps with more LVT cells and no SLVT), so
+  its models must be used with it. They are written into
+  ``build/segura_tq_1100/views/`` in the same way, one session a corner.
+* Power: the workload run at 1.1 GHz is higher than release 1.0.1's at
+  1.0 GHz (see the table below), and the SRAM powers for IR scale with the
+  clock.
+* The clock tree: insertion delay and skew differ slightly (table below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1 at 1.0 GHz
+     - the grade at 1.1 GHz
+   * - setup slack at SS, hold slack at FF (sign-off)
+     - +41.5 ps, +15.7 ps (full-4)
+     - +28.0 ps, +15.6 ps (grade-full-3)
+   * - ``core_clk`` insertion delay at SS and FF (our own check)
+     - 215 to 261 ps, 131 to 158 ps (own-4)
+     - 214 to 240 ps, 128 to 152 ps (grade-own-4)
+   * - ``core_clk`` skew at SS and FF (our own check)
+     - 46 ps, 27 ps (own-4)
+     - 26 ps, 24 ps (grade-own-4)
+   * - feed path between two abutted copies: how late (hold at FF) and how
+       early (setup at SS) the lower copy's clock may come
+     - 88.1 ps, 447.3 ps (own-4)
+     - 84.6 ps, 325.5 ps (grade-own-4)
+   * - power at SS, workload run
+     - 86.3 mW, 73.0 mW of it in the macros (full-4)
+     - 94.9 mW, 80.2 mW of it in the macros (grade-full-3)
+   * - power at SS, idle lane and scan shift
+     - 19.5 mW and 10.0 mW (own-4)
+     - 21.3 mW and 10.3 mW (``make grade-power-modes`` on grade-4)
+   * - leakage at SS
+     - 1.44 mW (full-4)
+     - 1.45 mW (grade-full-3)
+   * - static IR drop at SS, VDD and VSS
+     - 0.54% and 0.80% (full-4)
+     - 0.59% and 0.88% (grade-full-3)
+   * - cells placed, LVT share, SLVT share
+     - 53,220, 16.4%, 0% (full-4, own-4)
+     - 54,668, 18.4%, 0% (grade-full-3, grade-own-4)
+
+The power and IR figures rest on the SRAM and regfile views, which are
+typical only, and are estimates. The grade's macro powers for IR are the
+specification's scaled to 1.1 GHz.
+
+``make release-1.2`` builds the grade into ``build/segura_tq_1100/``,
+``make grade-views`` writes its views, and ``make check-lef-grade`` compares
+its abstract with release 1.0.1's. The record of its runs is
+``runs/grade_1100.rst``.
 
 Known limits
 ============

@@ -473,7 +473,9 @@ read 0 and ignore writes.
      - ID
      - RO
      - 0x5E67_0002
-     - constant; 0x5E67_0001 in releases 1.0 and 1.0.1
+     - constant; 0x5E67_0001 in releases 1.0 and 1.0.1. The 1.1 GHz grade
+       of release 1.2 has the function of release 1.1 and reads 0x5E67_0002
+       too: the grade is a timing variant, not a change that software sees
    * - 0x004
      - CONFIG
      - RW

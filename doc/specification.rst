@@ -1067,3 +1067,98 @@ whole regfile pair to M8, and the drop read 1.47% on VDD and 1.71% on VSS.
 Most of it lay in M7 and M8 over the regfile pairs. The macros' own M7
 straps every 2.16 um and M8 every 5.4 um shorten both runs, and the drop is
 now 0.54% on VDD and 0.80% on VSS (run full-4 in the run records).
+
+The 1.1 GHz grade
+=================
+
+Release 1.2 adds a second hardened grade of the lane, ``segura_tq_1100``,
+for the encoder's faster product, which runs its column of lanes at 1.1 GHz.
+It has the function of release 1.1 (the lane id in the header, ID
+0x5E67_0002) and is implemented from synthesis for a core clock of 909 ps,
+in the outline, pin shapes and pin order of release 1.0.1, so that the chip
+can place either grade at the same array site. The RTL, the bench and its
+cases are those of release 1.1; only the clock periods of the design
+description differ. Every other target of this specification holds as
+stated for the 1.0 GHz lane, with the SRAM powers scaled to 1.1 GHz for IR
+(4.4 mW per 256x64, 6.6 mW for the 256x128 and 3.3 mW per regfile).
+
+Budgets of the grade
+--------------------
+
+The port budgets stay in picoseconds as at 1.0 GHz, because the neighbours'
+own paths do not shrink with the grade. Each port's outside delay then
+leaves less of the 909 ps period inside the macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - period
+     - outside
+     - inside
+   * - ``feed_in_*``
+     - 909 ps
+     - 450 ps
+     - 459 ps
+   * - ``feed_out_*``
+     - 909 ps
+     - 550 ps
+     - 359 ps
+   * - ``result_*``, ``feed_credit``
+     - 909 ps
+     - 450 ps
+     - 459 ps each way
+   * - ``ahb_*``
+     - 2.5 ns
+     - 1.0 ns
+     - 1.5 ns
+
+A budget given as a share of the period (45% for the east ports) would give
+the east neighbour 409 ps where this specification promises 450, so the
+shares are not used. Between two abutted copies of the grade the feed bus
+runs 359 ps inside the upper copy and 459 ps inside the lower one, 818 ps,
+within the 879 ps that the period leaves after the 30 ps setup uncertainty.
+Crossings between the clocks and the core reset pin are bounded by one
+period of the faster core clock, 909 ps.
+
+The worst path of release 1.0.1 runs from an operand or coefficient register
+to a product register of the forward engine. At SS it has 868 ps of data
+path from the launching flop's clock pin, 140 ps of it that scan flop's
+clock-to-QN, with the launch clock at 260 ps and the capture clock at 212
+ps. Only about 24 ps of that 48 ps difference is the tree; the rest is the
+5% derate, late on the launch side and early on the capture side, on about
+235 ps of latency, which no balancing removes. At 909 ps the same path would
+miss by about 49 ps at sign-off, and even with equal arrivals 868 ps plus
+the uncertainty and the setup time exceed the period. The derate alone
+costs about 23.5 ps, so the data path must come down to about 843 ps: at
+least 25 ps must come out of the data path itself, from the cell mix,
+sizing and placement, and the rest from the tree or deliberate skew. The
+RTL is locked, so the grade gets no pipeline change.
+
+Implementation of the grade
+---------------------------
+
+The grade runs the flow of release 1.0.1 from synthesis to GDS into its own
+build folder. The floorplan, notch, macro placement, pin placement and
+supply grid come from the same scripts, so its LEF abstract is the same
+file as that of release 1.0.1. What differs is decided from the paths of
+placed and routed runs, listed in the run records:
+
+* Synthesis maps for the 909 ps period. It takes LVT where the paths need
+  it and RVT elsewhere; SLVT was tried and not needed.
+* Registers keep the names that the sign-off command's RTL reader gives the
+  bits of unpacked arrays (by first index and bit), so that its rtl check
+  pairs every register of the engines' multiply-accumulate arrays by name.
+* The routed hold repair is followed by a repair of slew, capacitance and
+  fanout on the routed parasitics, because one hold buffer in front of
+  eleven regfile mask pins missed the slew limit without it.
+* The clock tree, its LVT buffers, the other repair settings and the
+  placement density are those of release 1.0.1.
+
+With these the grade closes at 909 ps: setup +28.0 ps at SS and hold
++15.6 ps at FF at sign-off, no SLVT cell, and 94.9 mW in the workload run at
+1.1 GHz against 86.3 mW for release 1.0.1 at 1.0 GHz (runs grade-full-3 and
+full-4). The worst path is now in the quantizer's product, with 795 ps of
+data path; the forward engine's product path, the worst of release 1.0.1, is
+no longer among the worst, so the 25 ps came out of the data paths as
+planned and the tree was left as it is.

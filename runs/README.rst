@@ -171,10 +171,112 @@ that decided something.
      - 0
      - 7,525 (both)
 
+   * - eco-rtl-retry
+     - layout of release-3, sign-off command 1.6d
+     - rtl check of release 1.1 again on its default draw: open as before (8,071 of 8,967 registers paired)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,525
+   * - grade-1
+     - working tree of 7e9f594, 1.1 GHz grade, LVT and RVT
+     - routed, GDS
+     - +30.5 (flow)
+     - 0
+     - +14.7 (flow)
+     - 0
+     - 0
+     - 7,600
+   * - grade-full-1
+     - layout of grade-1
+     - whole sign-off run of the grade, SIGNOFF PASS (29)
+     - +34.5
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 7,600
+   * - grade-2
+     - as grade-1 with SLVT offered to synthesis
+     - clock tree (stopped)
+     - +16.6 (flow, clock tree)
+     - 0
+     - +15.0 (flow, clock tree)
+     - not routed
+     - not routed
+     - not measured
+   * - grade-3
+     - as grade-1 with SYNTH_NAMES=slang (7e9f594)
+     - routed, GDS
+     - +17.0 (flow)
+     - 0
+     - +16.1 (flow)
+     - 0
+     - 0
+     - 7,616
+   * - grade-rtl-3
+     - layout of grade-3
+     - the rtl check alone: PASS, every engine register paired by name
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,616
+   * - grade-full-2
+     - layout of grade-3, 7e9f594
+     - whole sign-off run, stopped after crossings and electrical failed
+     - passed (slack check)
+     - 0
+     - passed (slack check)
+     - 0
+     - 0
+     - 7,616
+   * - grade-cross
+     - layout of grade-3, 94894ed
+     - the crossings check alone: PASS
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,616
+   * - grade-4
+     - 2432638
+     - routed, GDS, views
+     - +17.0 (flow)
+     - 0
+     - +16.1 (flow)
+     - 0
+     - 0
+     - 7,616
+   * - grade-full-3
+     - layout of grade-4, 2432638
+     - whole sign-off run of the grade, SIGNOFF PASS (29), recorded
+     - +28.0
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 7,616
+   * - grade-own-4
+     - layout of grade-4, 4c99c69
+     - the checks of our own on the grade, all passing
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,616
+
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),
 ``hold_and_ir.rst`` (eco-0 to grid-2), ``handoff_views.rst`` (the views and
 their checks) and ``release.rst`` (full-4, own-4, release-1 and release-2) and
-``eco_release_1_1.rst`` (eco-1, eco-full, eco-own and release-3).
-``signoff.csv`` holds the main figures of full-4, written by the sign-off
-command's ``--record``; later runs are held to them within 2%.
+``eco_release_1_1.rst`` (eco-1, eco-full, eco-own and release-3) and
+``grade_1100.rst`` (grade-1 to grade-4, grade-full-1 to grade-full-3,
+grade-own-4 and eco-rtl-retry). ``signoff.csv`` holds the main figures of
+full-4, eco-full and grade-full-3, written by the sign-off command's
+``--record``; later runs are held to them within 2%.

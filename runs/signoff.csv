@@ -17,6 +17,24 @@ segura_tq,timed_endpoints,38394
 segura_tq,unit16_cycles_at_8,2933
 segura_tq,unit32_cycles_at_8,21735
 segura_tq,wire_length_um,343254
+segura_tq_1100,bench_macs_per_engine,8
+segura_tq_1100,bench_unit16_cycles,2933
+segura_tq_1100,bench_unit32_cycles,21735
+segura_tq_1100,cell_area_um2,7616.01
+segura_tq_1100,core_area_um2,26571.5
+segura_tq_1100,die_area_um2,27310.1
+segura_tq_1100,excepted_endpoints,160
+segura_tq_1100,exceptions,10
+segura_tq_1100,hold_slack_ns,0.015593
+segura_tq_1100,max_delays_ns,0.909
+segura_tq_1100,period_ns,0.909
+segura_tq_1100,power_mw,94.8728
+segura_tq_1100,setup_slack_ns,0.028027
+segura_tq_1100,synth_cells,47795
+segura_tq_1100,timed_endpoints,38394
+segura_tq_1100,unit16_cycles_at_8,2933
+segura_tq_1100,unit32_cycles_at_8,21735
+segura_tq_1100,wire_length_um,335408
 segura_tq_eco,bench_macs_per_engine,8
 segura_tq_eco,bench_unit16_cycles,2933
 segura_tq_eco,bench_unit32_cycles,21735
