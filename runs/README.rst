@@ -270,6 +270,33 @@ that decided something.
      - 0
      - 0
      - 7,616
+   * - grade-drc
+     - layout of grade-4
+     - DRC draws of seeds 1 to 3 beside grade-full-3's default draw: 0 markers, 119 of 266 windows (45%)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,616
+   * - release-4
+     - df79109, clean checkout (releases 1.0.1, 1.1 and 1.2)
+     - make signoff of all three: 1.0.1 SIGNOFF PASS, 1.1 SIGNOFF OPEN (rtl, tool row), the grade SIGNOFF PASS; every check of our own passed; exit 0
+     - +41.5, +41.5, +28.0
+     - 0
+     - +15.7, +15.7, +15.6
+     - 0
+     - 0
+     - 7,525, 7,525, 7,616
+   * - grade-release
+     - df79109, clean checkout, layout of release-4
+     - the grade's configuration with the release bars: SIGNOFF PASS (29)
+     - +28.0
+     - 0
+     - +15.6
+     - 0
+     - 0
+     - 7,616
 
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),
@@ -277,6 +304,6 @@ Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 their checks) and ``release.rst`` (full-4, own-4, release-1 and release-2) and
 ``eco_release_1_1.rst`` (eco-1, eco-full, eco-own and release-3) and
 ``grade_1100.rst`` (grade-1 to grade-4, grade-full-1 to grade-full-3,
-grade-own-4 and eco-rtl-retry). ``signoff.csv`` holds the main figures of
+grade-own-4, grade-drc, eco-rtl-retry, release-4 and grade-release). ``signoff.csv`` holds the main figures of
 full-4, eco-full and grade-full-3, written by the sign-off command's
 ``--record``; later runs are held to them within 2%.

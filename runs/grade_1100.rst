@@ -198,6 +198,21 @@ abstract is the same file as release 1.0.1's (check-lef-grade). The power
 of the idle lane is 21.3 mW and of scan shift 10.3 mW (estimates,
 ``make grade-power-modes``), against 19.5 and 10.0 mW for release 1.0.1.
 
+DRC over the die (grade-drc)
+============================
+
+The deck runs on 58 of the die's 286 windows of 10 um in each draw. On the
+layout of grade-4 the default draw (in grade-full-3) and seeds 1 to 3, each
+run with ``--only drc`` and its own ``--out``, found 0 markers beyond the
+rules that stock blocks break. Each window's place was taken from the
+intersection of the extents of its clipped layers (long straps and wires
+come whole into a clip), which placed 214 of the 232 clips. Together the
+four draws covered 119 of the 266 windows outside the notch (45%), growing
+by 54, 31, 19 and 15. Each draw took 41 to 44 minutes on two cores beside
+other runs. Seeds 4 to 6 were started and stopped unfinished, to leave the
+cores to the release run. The other 147 windows were not checked by the
+deck.
+
 Worst paths
 ===========
 
@@ -233,3 +248,29 @@ released netlist names the engines' accumulator and product bits by element,
 the check's reader by first index and bit, so 897 registers are paired by
 the draw and not by name. The released netlist keeps its names, so the row
 stays.
+
+The release run (release-4, grade-release)
+==========================================
+
+``make signoff`` ran on a clean clone of commit df79109 with a fresh build
+folder and an empty home folder, in 137 minutes (exit 0). It rebuilt every
+stage of the three releases:
+
+* release 1.0.1: routed DEF byte for byte that of release-2 (sha256
+  ca1b7255...), SIGNOFF PASS (28 checks, record compared);
+* release 1.1: routed DEF byte for byte that of eco-full (d7f90f7b...),
+  SIGNOFF OPEN with 29 checks passed and the rtl check open on its ``tool:``
+  row, the equivalence proof passing;
+* the grade: routed DEF byte for byte that of grade-4 (812a0a97...),
+  SIGNOFF PASS (30 checks, lock and record compared);
+* the abstracts of release 1.1 and of the grade the same file as release
+  1.0.1's, and every check of our own passing on all three (23 checks).
+
+The lock was not beside the clone when the runs of 1.0.1 and 1.1 started,
+so their lock items are N/A; ``signoff lock`` in the clone afterwards passed
+(34 files, 0 pending rows off the list), and the grade's run compared it.
+
+grade-release is the grade's configuration with ``--release`` on the same
+clone and layout, run beside it: **SIGNOFF PASS**, 29 checks passed, the
+record compared (20 figures within 2%), nothing open. Its lock item is N/A
+for the same reason.

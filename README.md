@@ -1,64 +1,67 @@
 # Segura-TQ
 
-Segura-TQ is one lane of an AVS3 encoder's inter transform-split search, hardened as an ASAP7 macro for a 1.0 GHz core clock. For each inter coding unit of 16x16 or 32x32 samples it costs three candidates (a whole-block DCT-II, four quarter-height strips and four quarter-width strips with the DST-VII/DCT-VIII pair of each strip's position), quantizes and reconstructs each, and returns the cheapest one's mode, cost, levels and reconstruction on a 64-bit result stream. Eight copies of the one layout abut in a column. The feed bus enters at the north edge and leaves at the south edge one register later, and an AHB-Lite slave on the west edge sets the lane up.
+Segura-TQ is one lane of an AVS3 encoder's inter transform-split search, hardened as an ASAP7 macro for a 1.0 GHz core clock, and since release 1.2 also as a 1.1 GHz grade in the same outline and pins. For each inter coding unit of 16x16 or 32x32 samples it costs three candidates (a whole-block DCT-II, four quarter-height strips and four quarter-width strips with the DST-VII/DCT-VIII pair of each strip's position), quantizes and reconstructs each, and returns the cheapest one's mode, cost, levels and reconstruction on a 64-bit result stream. Eight copies of the one layout abut in a column. The feed bus enters at the north edge and leaves at the south edge one register later, and an AHB-Lite slave on the west edge sets the lane up.
 
 ![Routed macro](doc/images/segura_tq.png)
 
-The picture is the routed macro of release 1.0.1 (219.9 x 124.2 um, supply straps hidden), made by `make image`; release 1.1 is the same layout with four cells added and three gates widened in place. The ten SRAMs line the north edge, and the south-east notch is kept free for the mode-decision block's prediction buffer.
+The picture is the routed macro of release 1.0.1 (219.9 x 124.2 um, supply straps hidden), made by `make image`; release 1.1 is the same layout with four cells added and three gates widened in place. The ten SRAMs line the north edge, and the south-east notch is kept free for the mode-decision block's prediction buffer. The 1.1 GHz grade's own layout, with the same floorplan, macros and pins, is `doc/images/segura_tq_1100.png` (made by `make grade-image`, layout of grade-4).
 
 ## Status
 
-Two releases are built from this checkout, and both keep one routed layout.
+Three releases are built from this checkout. Releases 1.0.1 and 1.1 share one routed layout; release 1.2 is a second grade with a layout of its own.
 
-**Release 1.1** is a functional ECO on the routed database of release 1.0.1. The header beat of every result packet carries the lane id in bits [21:19], and the ID register reads 0x5E67_0002. The RTL and test changes are patches in `eco/` that make applies to a copy under the build folder, and `flow/eco_release_1_1.tcl` makes the change on the routed database: four cells added, three OA22 gates swapped for OA222 in place, two pins reconnected, 18 fillers removed and 23 nets routed again, with no start cell moved (`runs/eco_release_1_1.rst`). The equivalence checker proves its netlist equal to the patched RTL, the patched bench passes on it, and its views and every check of our own pass. Its sign-off runs (eco-full, and release-3 from commit 8bcbbb0) ended in **SIGNOFF OPEN**: every other check passed (29 in eco-full, and 30 in release-3, which also compared the record), and the rtl check stays open on a `tool:` row in `tb/pending`, because under its default draw the check paired only 8,071 of the 8,967 registers and flagged registers that the edit does not touch, while the same netlist passes with another draw. **Release 1.1 is therefore not signed off by the command**; the equivalence proof of `make eco-equivalence` stands in for that one check.
+**Release 1.2** adds `segura_tq_1100`, the lane of release 1.1 (lane id in the header, ID 0x5E67_0002) implemented from synthesis for a 1.1 GHz core clock (909 ps), in the outline, pins and pin order of release 1.0.1: its LEF abstract is the same file as 1.0.1's (`make check-lef-grade`). It is built from release 1.1's patched sources with its own constraints (`constraints/segura_tq_1100_*.sdc`, port budgets kept in picoseconds), synthesis for the new period from LVT and RVT with registers named as the sign-off command's RTL reader names them, and a design-rule repair after the routed hold repair (`grade/segura_tq_1100.mk`, `runs/grade_1100.rst`). Its sign-off run grade-full-3 (layout of commit 2432638) ended in **SIGNOFF PASS** (29 checks): setup +28.0 ps at SS, hold +15.6 ps at FF, no SLVT cell, 94.9 mW in the workload run at 1.1 GHz. Every check of our own passes on it (grade-own-4). **Release 1.2 is signed off**: release-4, `make signoff` on a clean checkout of commit df79109, rebuilt the grade byte for byte and ended in SIGNOFF PASS for it (30 checks, lock and record compared), and its configuration with the release bars on the same build (grade-release) ended in SIGNOFF PASS (29 checks, nothing open). The grade is signed off by `signoff/segura_tq_1100.toml`.
+
+**Release 1.1** is a functional ECO on the routed database of release 1.0.1. The header beat of every result packet carries the lane id in bits [21:19], and the ID register reads 0x5E67_0002. The RTL and test changes are patches in `eco/` that make applies to a copy under the build folder, and `flow/eco_release_1_1.tcl` makes the change on the routed database: four cells added, three OA22 gates swapped for OA222 in place, two pins reconnected, 18 fillers removed and 23 nets routed again, with no start cell moved (`runs/eco_release_1_1.rst`). The equivalence checker proves its netlist equal to the patched RTL, the patched bench passes on it, and its views and every check of our own pass. Its sign-off runs (eco-full, and release-3 from commit 8bcbbb0) ended in **SIGNOFF OPEN**: every other check passed (29 in eco-full, and 30 in release-3, which also compared the record), and the rtl check stays open on a `tool:` row in `tb/pending`, because under its default draw the check paired only 8,071 of the 8,967 registers and flagged registers that the edit does not touch, while the same netlist passes with another draw. **Release 1.1 is therefore not signed off by the command**; the equivalence proof of `make eco-equivalence` stands in for that one check. The check was tried again with the sign-off command 1.6d (eco-rtl-retry and release-4) and is open as before. Its `points.txt` shows the cause: the released netlist names the bits of the engines' accumulator and product arrays by element, the check's RTL reader by first index and bit, so 897 registers can be paired only by the draw (`runs/grade_1100.rst`). The released netlist keeps its names; the grade is synthesized with the reader's naming and pairs them all.
 
 **Release 1.0.1** is signed off. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 9048034 (release-2) rebuilt every stage from synthesis to GDS, byte for byte the routed layout of release 1.0, and ended in **SIGNOFF PASS** (29 checks, lock and record compared), with every check of our own passing. It differs from 1.0 only in its functional Liberty models, whose `core_rst_n` arcs now agree with flat timing (`runs/handoff_views.rst`), and in a make rule for the pictures.
 
-Both are built by one `make signoff` from a clean checkout. Release-3 ran it on commit 8bcbbb0: release 1.0.1 came out byte for byte as in release-2 and ended in SIGNOFF PASS, release 1.1 came out byte for byte as in eco-full and ended in SIGNOFF OPEN with the rtl check alone open, the equivalence proof of release 1.1 passed, the abstracts of the two releases were the same file, and every check of our own passed on both, so `make signoff` exited 0 (`runs/eco_release_1_1.rst`). CI (`make ci`) passed on the same commit in 11 minutes.
+All three are built by one `make signoff` from a clean checkout. Release-4 ran it on commit df79109 in 137 minutes: releases 1.0.1 and 1.1 came out byte for byte as in release-2 and eco-full and ended in SIGNOFF PASS and SIGNOFF OPEN (the rtl check alone) as before, the grade came out byte for byte as grade-4 and ended in SIGNOFF PASS, the three abstracts were the same file, and every check of our own passed on all three, so `make signoff` exited 0 (`runs/grade_1100.rst`). CI (`make ci`) passed on the same commit in 8 minutes (10 steps). Before it, release-3 ran it for the first two on commit 8bcbbb0: release 1.0.1 came out byte for byte as in release-2 and ended in SIGNOFF PASS, release 1.1 came out byte for byte as in eco-full and ended in SIGNOFF OPEN with the rtl check alone open, the equivalence proof of release 1.1 passed, the abstracts of the two releases were the same file, and every check of our own passed on both, so `make signoff` exited 0 (`runs/eco_release_1_1.rst`). CI (`make ci`) passed on the same commit in 11 minutes.
 
-The hand-off views (GDS, LEF abstract, netlists, Liberty and SPEF at SS, TT and FF, SDC of each mode) of both releases are built by `make views` into `build/segura_tq/views/` and `build/segura_tq_eco/views/` and described in `doc/integration.rst`. The LEF abstract of release 1.1 is the same file as that of 1.0.1.
+The hand-off views (GDS, LEF abstract, netlists, Liberty and SPEF at SS, TT and FF, SDC of each mode) of the three releases are built by `make views` into `build/segura_tq/views/`, `build/segura_tq_eco/views/` and `build/segura_tq_1100/views/` and described in `doc/integration.rst`, which also says how to choose a grade. The LEF abstracts of releases 1.1 and 1.2 are the same file as that of 1.0.1.
 
 The RTL in `rtl/` is frozen at the content of release 1.0 (commit f357b20 and the one later change aa9867e, the unit queue's unreachable second entry). The design is one flat level, so the sign-off run's timing is its flat timing.
 
 Open:
 
 - Release 1.1: the sign-off command's rtl check (`tool:` row above, `tb/pending`).
-- DRC ran on the windows of 10 um that the sign-off command draws. For release 1.0.1, seven draws (the default and seeds 1 to 6) covered 148 of the 266 windows outside the notch (56%) with no marker; release 1.1 ran the default draw only. The rest of the die was not checked by the deck (`runs/release.rst`).
+- DRC ran on the windows of 10 um that the sign-off command draws. For release 1.0.1, seven draws (the default and seeds 1 to 6) covered 148 of the 266 windows outside the notch (56%) with no marker; release 1.1 ran the default draw only; for the grade, four draws (the default and seeds 1 to 3) covered 119 of the 266 windows (45%) with no marker. The rest of the die was not checked by the deck (`runs/release.rst`, `runs/grade_1100.rst`).
 - Every figure that rests on the SRAM and regfile views is an estimate, because the kit's views are typical only. In the table these are power, IR drop and the macro paths. The worst setup and hold paths do not pass through a macro.
-- The testbench simulates one lane, as the sign-off command requires, so the second lane of release 1.1's lane id run is traffic on the feed bus only (`tb/README.rst`).
+- The testbench simulates one lane, as the sign-off command requires, so the second lane of release 1.1's lane id run is traffic on the feed bus only (`tb/README.rst`). The grade runs the same bench.
+- The grade's worst path, in the quantizer's product, has +28.0 ps at sign-off; no useful skew or tree change was needed or tried.
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/README.rst`). full-4 is the whole sign-off run on the layout of 5935864, which release-1 (444d082) and release-2 (9048034) rebuilt unchanged; own-4 is the checks of our own on that layout, and release-2 ran them again with the same figures. eco-full is the sign-off run of release 1.1 and eco-own its checks of our own.
+Figures name the run that made them (see `runs/README.rst`). full-4 is the whole sign-off run on the layout of 5935864, which release-1 (444d082) and release-2 (9048034) rebuilt unchanged; own-4 is the checks of our own on that layout, and release-2 ran them again with the same figures. eco-full is the sign-off run of release 1.1 and eco-own its checks of our own. grade-full-3 is the sign-off run of the 1.1 GHz grade on the layout of 2432638 (grade-4) and grade-own-4 its checks of our own; the grade's limits are those of the specification with the core clock at 1.1 GHz.
 
-| target (specification) | limit | release 1.0.1 | release 1.1 | runs |
-|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, slack >= 0 | +41.5 ps (register to register in the forward engine) | +41.5 ps | full-4, eco-full |
-| hold at FF (and SS, TT), both modes | slack >= 0 with 10 ps uncertainty | +15.7 ps (SS +42.9, TT +25.5), at least +10 ps kept for the array | +15.7 ps (SS +42.9, TT +25.5) | full-4, eco-full |
-| fabric clock, 400 MHz, asynchronous | slack >= 0 | met (included in the figures above) | met | full-4, eco-full |
-| scan shift, 100 MHz | slack >= 0 | setup +4,765 ps, hold +15.7 ps | the same | full-4, eco-full |
-| core_clk insertion delay at SS / FF | <= 350 ps | SS 215 to 261 ps, FF 131 to 158 ps | the same | own-4, eco-own |
-| core_clk skew at SS / FF | <= 80 ps | SS 46 ps, FF 27 ps over every flop and SRAM clock pin; 28.1 ps by sign-off | the same | own-4, full-4, eco-own, eco-full |
-| north-to-south feed latency | <= 2 cycles | 1 cycle (checked on every beat by the testbench) | 1 cycle | full-4, eco-full bench |
-| port budgets (feed 450/550 ps, east 450 ps, AHB 1.0 ns) | as locked | in the SDC, sdc and slack checks pass | the same | full-4, eco-full |
-| throughput, 32x32 unit (scaled to 8 MACs) | <= 28,350 cycles | 21,735 | 21,735 | full-4, eco-full bench |
-| throughput, 16x16 unit (scaled to 8 MACs) | <= 3,570 cycles | 2,933 | 2,933 | full-4, eco-full bench |
-| multiply-accumulators per engine | 4 to 16 | 8 | 8 | full-4, eco-full bench |
-| placed cells | about 50,000 | 53,220 placed (46,182 synthesized), ten SRAMs | 53,224 placed | full-4, eco-full |
-| utilization of the L | start at 54% | 54.2% at the floorplan, 56.3% placed | 56.3% placed | own-4, eco-own |
-| signal layers | M1 to M7 | M2 to M7 used, none above | the same | full-4, eco-full |
-| static IR drop per rail at SS | <= 2% (1% for the macro's own grid) | 0.54% VDD, 0.80% VSS (estimate) | the same (estimate) | full-4, eco-full |
-| SLVT share of cells | <= 35% | 0% | 0% | own-4, eco-own |
-| scan | 8 chains, full scan | 8 chains of 1,120 to 1,121 flops, shift simulated through all | the same | own-4, eco-own |
-| power at SS, workload run | (reported) | 86.3 mW, of which 73.0 mW in the macros (estimate); idle 19.5 mW, shift 10.0 mW (estimates) | 86.3 mW, 73.0 mW in the macros (estimate) | full-4, own-4, eco-full |
-| outline | L-shaped, wider than tall | 219.9 x 124.2 um die, 55.0 x 41.6 um notch | the same, LEF abstract the same file | full-4, eco-own |
-| DRC and LVS | clean | 0 router markers, drc and lvs pass | the same | full-4, eco-full |
-| coverage of the RTL | 90% lines and branches | 100% and 100% (six listed exclusions) | 100% and 100% (patched RTL and bench) | full-4, eco-full |
-| mutants caught | 85% and 70% | 100% and 90% | 100% and 90% | full-4, eco-full |
-| Liberty port slacks against extracted timing | within 10 ps | within 8.4 ps on all 3,645 port paths of both modes at SS, TT and FF (`core_rst_n` within 0.02 ps) | within 8.5 ps on all 3,645 | release-2, eco-own |
-| two-instance abutment, feed path at SS and FF | setup and hold met | setup +447.3 ps at SS, hold +88.1 ps at FF from the Liberty views (+448.2 and +88.1 flat); pins and straps meet | the same | own-4, eco-own |
-| ECO edit on the released layout | no start cell moved | | 4 cells added, 3 swapped, 0 moved (frozen check and goals) | eco-full |
-| equivalence with the RTL | proved | the rtl and equiv checks pass | proved by the equivalence checker; equiv passes, rtl open (`tool:`) | full-4, eco-full |
+| target (specification) | limit | release 1.0.1 | release 1.1 | release 1.2, 1.1 GHz grade | runs |
+|---|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz (the grade 1.1 GHz), slack >= 0 | +41.5 ps (register to register in the forward engine) | +41.5 ps | +28.0 ps at 909 ps (register to register in the quantizer) | full-4, eco-full, grade-full-3 |
+| hold at FF (and SS, TT), both modes | slack >= 0 with 10 ps uncertainty | +15.7 ps (SS +42.9, TT +25.5), at least +10 ps kept for the array | +15.7 ps (SS +42.9, TT +25.5) | +15.6 ps (SS +42.6, TT +25.7) | full-4, eco-full, grade-full-3 |
+| fabric clock, 400 MHz, asynchronous | slack >= 0 | met (included in the figures above) | met | met | full-4, eco-full, grade-full-3 |
+| scan shift, 100 MHz | slack >= 0 | setup +4,765 ps, hold +15.7 ps | the same | setup +4,763 ps, hold +15.6 ps | full-4, eco-full, grade-full-3 |
+| core_clk insertion delay at SS / FF | <= 350 ps | SS 215 to 261 ps, FF 131 to 158 ps | the same | SS 214 to 240 ps, FF 128 to 152 ps | own-4, eco-own, grade-own-4 |
+| core_clk skew at SS / FF | <= 80 ps | SS 46 ps, FF 27 ps over every flop and SRAM clock pin; 28.1 ps by sign-off | the same | SS 26 ps, FF 24 ps; 23.0 ps by sign-off | own-4, full-4, eco-own, eco-full, grade-own-4, grade-full-3 |
+| north-to-south feed latency | <= 2 cycles | 1 cycle (checked on every beat by the testbench) | 1 cycle | 1 cycle | full-4, eco-full bench, grade-full-3 bench |
+| port budgets (feed 450/550 ps, east 450 ps, AHB 1.0 ns) | as locked | in the SDC, sdc and slack checks pass | the same | the same picoseconds at 909 ps; sdc and slack checks pass | full-4, eco-full, grade-full-3 |
+| throughput, 32x32 unit (scaled to 8 MACs) | <= 28,350 cycles | 21,735 | 21,735 | 21,735 | full-4, eco-full bench, grade-full-3 bench |
+| throughput, 16x16 unit (scaled to 8 MACs) | <= 3,570 cycles | 2,933 | 2,933 | 2,933 | full-4, eco-full bench, grade-full-3 bench |
+| multiply-accumulators per engine | 4 to 16 | 8 | 8 | 8 | full-4, eco-full bench, grade-full-3 bench |
+| placed cells | about 50,000 | 53,220 placed (46,182 synthesized), ten SRAMs | 53,224 placed | 54,668 placed (47,795 synthesized) | full-4, eco-full, grade-full-3 |
+| utilization of the L | start at 54% | 54.2% at the floorplan, 56.3% placed | 56.3% placed | 54.5% at the floorplan, 56.6% placed | own-4, eco-own, grade-own-4 |
+| signal layers | M1 to M7 | M2 to M7 used, none above | the same | M2 to M7 used, none above | full-4, eco-full, grade-full-3 |
+| static IR drop per rail at SS | <= 2% (1% for the macro's own grid) | 0.54% VDD, 0.80% VSS (estimate) | the same (estimate) | 0.59% VDD, 0.88% VSS with the SRAM powers scaled to 1.1 GHz (estimate) | full-4, eco-full, grade-full-3 |
+| SLVT share of cells | <= 35% | 0% | 0% | 0% (18.4% LVT) | own-4, eco-own, grade-own-4 |
+| scan | 8 chains, full scan | 8 chains of 1,120 to 1,121 flops, shift simulated through all | the same | 8 chains of 1,120 to 1,121 flops, shift simulated through all | own-4, eco-own, grade-own-4 |
+| power at SS, workload run | (reported) | 86.3 mW, of which 73.0 mW in the macros (estimate); idle 19.5 mW, shift 10.0 mW (estimates) | 86.3 mW, 73.0 mW in the macros (estimate) | 94.9 mW at 1.1 GHz, of which 80.2 mW in the macros; idle 21.3 mW, shift 10.3 mW (estimates) | full-4, own-4, eco-full, grade-full-3, grade-4 |
+| outline | L-shaped, wider than tall | 219.9 x 124.2 um die, 55.0 x 41.6 um notch | the same, LEF abstract the same file | the same, LEF abstract the same file | full-4, eco-own, grade-own-4 |
+| DRC and LVS | clean | 0 router markers, drc and lvs pass | the same | 0 router markers, drc and lvs pass | full-4, eco-full, grade-full-3 |
+| coverage of the RTL | 90% lines and branches | 100% and 100% (six listed exclusions) | 100% and 100% (patched RTL and bench) | 100% and 100% (release 1.1's bench) | full-4, eco-full, grade-full-3 |
+| mutants caught | 85% and 70% | 100% and 90% | 100% and 90% | 100% and 90% | full-4, eco-full, grade-full-3 |
+| Liberty port slacks against extracted timing | within 10 ps | within 8.4 ps on all 3,645 port paths of both modes at SS, TT and FF (`core_rst_n` within 0.02 ps) | within 8.5 ps on all 3,645 | within 5.1 ps on all 3,645 | release-2, eco-own, grade-own-4 |
+| two-instance abutment, feed path at SS and FF | setup and hold met | setup +447.3 ps at SS, hold +88.1 ps at FF from the Liberty views (+448.2 and +88.1 flat); pins and straps meet | the same | setup +325.5 ps at SS, hold +84.6 ps at FF from the Liberty views (+326.8 and +84.6 flat) | own-4, eco-own, grade-own-4 |
+| ECO edit on the released layout | no start cell moved |  | 4 cells added, 3 swapped, 0 moved (frozen check and goals) | not an ECO: a full implementation | eco-full |
+| equivalence with the RTL | proved | the rtl and equiv checks pass | proved by the equivalence checker; equiv passes, rtl open (`tool:`) | rtl and equiv pass, every engine register paired by name; the equivalence checker proves the placed netlist equal to the release 1.1 RTL | full-4, eco-full, grade-full-3, grade-3 |
 
 ## Documents
 
@@ -78,18 +81,22 @@ make ci              # the test command: CI's checks (below)
 make                 # release 1.0.1: synthesis through routing, the GDS and the picture
 make release-1.1     # release 1.1: the patched copy, its synthesis and the ECO stage on 1.0.1's routed database
 make eco-equivalence # release 1.1's netlist proved equal to the patched RTL
-make signoff         # both releases from a clean checkout, the sign-off command and our own checks on each
+make release-1.2     # release 1.2: the 1.1 GHz grade from synthesis to the GDS, the picture and the worst paths
+make grade-equivalence # the grade's placed netlist proved equal to the release 1.1 RTL
+make signoff         # all three releases from a clean checkout, the sign-off command and our own checks on each
                      # (SIGNOFF_FLAGS=--release for the release bars)
 make own-checks      # reset, scan, clock-tree, cell, Liberty and abutment checks of our own (1.0.1)
 make eco-own-checks  # the same on release 1.1
-make views           # the hand-off views of both releases, and the comparison of their abstracts
+make grade-own-checks # the same on the grade
+make views           # the hand-off views of all three releases, and the comparison of their abstracts
+make grade-STAGE     # any stage or target of the grade's make, such as grade-global_route or grade-power-modes
 make paths           # the worst paths of each kind, for the run records
 make pictures        # the unit and clock-tree pictures of the specification
 ```
 
-Release 1.0.1 is what `rtl/`, `tb/`, `constraints/` and `flow/` build. Release 1.1 is built on its routed database from the patches in `eco/` and `flow/eco_release_1_1.tcl`, into `build/segura_tq_eco/`, and is signed off by `signoff/segura_tq_eco.toml`.
+Release 1.0.1 is what `rtl/`, `tb/`, `constraints/` and `flow/` build. Release 1.1 is built on its routed database from the patches in `eco/` and `flow/eco_release_1_1.tcl`, into `build/segura_tq_eco/`, and is signed off by `signoff/segura_tq_eco.toml`. Release 1.2, the 1.1 GHz grade, is built from release 1.1's patched sources by the same flow scripts in a second make with the settings of `grade/segura_tq_1100.mk`, into `build/segura_tq_1100/`, and is signed off by `signoff/segura_tq_1100.toml`.
 
-`make ci` runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.0.1 and its lock, design and bench checks on release 1.1, the flow through global placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, open supplies, and the floorplan and scan targets), equivalence of the last netlist with the RTL, and the sign-off command's early run on the placed design. It ends with a line that counts the steps that passed and failed.
+`make ci` runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.0.1 and its lock, design and bench checks on release 1.1 and on the grade, and for release 1.0.1 and the grade each the flow through placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, open supplies, and the floorplan and scan targets), equivalence of the last netlist with its RTL (release 1.1's for the grade), and the sign-off command's early run on the placed design. The steps run in three lanes side by side, and CI ends with a line that counts the steps that passed and failed. On a clean checkout of df79109 with an empty home folder it took 490 s, 10 passed and 0 failed; both placements fit within the 20-minute aim.
 
 ## Layout of the repository
 
@@ -99,10 +106,11 @@ Release 1.0.1 is what `rtl/`, `tb/`, `constraints/` and `flow/` build. Release 1
 | `tb/` | the self-checking top-level testbench (eleven runs; twelve with release 1.1's patch) |
 | `model/` | the bit-exact reference model and the generator of the test vectors |
 | `tests/cases/` | generated test vectors; `tests/reset/`, `tests/scan/` benches of our own checks; `tests/models/` the clock-gate cell model for our own simulations; `tests/faults/` the planted faults of release 1.1 |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, of release 1.0.1 and of the 1.1 GHz grade |
 | `flow/` | the layout scripts, one per stage |
 | `scripts/` | our own checks and generators |
-| `signoff/` | the sign-off configurations of both releases and the locked limits (open items are listed in `tb/pending`) |
+| `signoff/` | the sign-off configurations of the three releases and the locked limits (open items are listed in `tb/pending`) |
 | `eco/` | release 1.1: the RTL and test patches and the make rules of the ECO |
-| `designs/` | the design description of release 1.1's patched copy |
+| `grade/` | release 1.2: the make rules and implementation settings of the 1.1 GHz grade |
+| `designs/` | the design descriptions of release 1.1's patched copy and of the grade |
 | `tools/` | everything that names a tool: commands, the synthesis script, versions |
