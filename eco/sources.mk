@@ -1,4 +1,8 @@
-# Release 1.1 sources: a patched copy of the released RTL, bench, model and cases
+# Patched sources: copies of the released RTL, bench, model and cases
+#
+# Release 1.1 and release 1.3 each read a copy of their own under their
+# results folder, patched in order. rtl/ and the released bench stay as they
+# are.
 
 ECO := segura_tq_eco
 ECO_RESULTS := $(BUILD)/$(ECO)
@@ -9,33 +13,50 @@ ECO_COPIED := $(sort $(shell find rtl tb model tests/cases -type f ! -name '*.py
 ECO_RTL := $(sort $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(wildcard rtl/*.sv)))
 ECO_SOURCES := $(ECO_SRC)/.patched
 
-.PHONY: eco-sources ci-eco-signoff
+LP := segura_tq_lp
+LP_RESULTS := $(BUILD)/$(LP)
+LP_SRC := $(LP_RESULTS)/src
+LP_PATCHES := $(ECO_PATCHES) eco/release_1_3_rtl.patch
+LP_RTL := $(sort $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(wildcard rtl/*.sv)))
+LP_SOURCES := $(LP_SRC)/.patched
+
+.PHONY: eco-sources lp-sources ci-eco-signoff
 
 eco-sources: $(ECO_SOURCES)
+lp-sources: $(LP_SOURCES)
 
-$(ECO_RTL): $(ECO_SOURCES) ;
+# A copy is patched in a folder of its own and renamed into place, so a
+# patch that fails leaves the old copy as it was. The old copy is moved aside
+# just before, so a run that opens the copy meanwhile can miss it only between
+# the two renames. A hunk that needs fuzz is refused, and any refused hunk
+# fails the target. The stamp takes no settings of the target that asks for
+# the copy, such as a synthesis that reads it, so that every make sees the
+# same sum.
+# patched_copy: $(1) the copy's folder, $(2) its results folder, $(3) the
+# patches in order, $(4) the copy's RTL files
+define patched_copy
+$(2)/src.sha256: STAMP_SETTINGS =
+$(2)/src.sha256: $(ECO_COPIED) $(3) eco/sources.mk
 
-# The copy is patched in a folder of its own and swapped with the old one in
-# a single rename, so a patch that fails leaves the old copy as it was, and a
-# run that reads the copy meanwhile never finds it missing. A hunk that needs
-# fuzz is refused, and any refused hunk fails the target.
-# The stamp takes no settings of the target that asks for the copy, such as a
-# synthesis that reads it, so that every make sees the same sum.
-$(ECO_RESULTS)/src.sha256: STAMP_SETTINGS =
-$(ECO_RESULTS)/src.sha256: $(ECO_COPIED) $(ECO_PATCHES) eco/sources.mk
+$(4): $(1)/.patched ;
 
-$(ECO_SOURCES): $(ECO_RESULTS)/src.sha256
-	rm -rf $(ECO_SRC).new
-	mkdir -p $(ECO_SRC).new
-	cp --parents $(ECO_COPIED) $(ECO_SRC).new/
-	for patch_file in $(ECO_PATCHES); do \
-	    echo "applying $$patch_file"; \
+$(1)/.patched: $(2)/src.sha256
+	rm -rf $(1).new $(1).old
+	mkdir -p $(1).new
+	cp --parents $(ECO_COPIED) $(1).new/
+	for patch_file in $(3); do \
+	    echo "applying $$$$patch_file"; \
 	    patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- \
-	        -d $(ECO_SRC).new -i $(abspath .)/$$patch_file || { rm -rf $(ECO_SRC).new; exit 1; }; \
+	        -d $(1).new -i $(abspath .)/$$$$patch_file || { rm -rf $(1).new; exit 1; }; \
 	done
-	touch $(ECO_SRC).new/.patched
-	if [ -d $(ECO_SRC) ]; then mv --exchange -T $(ECO_SRC).new $(ECO_SRC); else mv -T $(ECO_SRC).new $(ECO_SRC); fi
-	rm -rf $(ECO_SRC).new
+	touch $(1).new/.patched
+	if [ -e $(1) ] || [ -L $(1) ]; then mv -T $(1) $(1).old; fi
+	mv -T $(1).new $(1)
+	rm -rf $(1).old
+endef
+
+$(eval $(call patched_copy,$(ECO_SRC),$(ECO_RESULTS),$(ECO_PATCHES),$(ECO_RTL)))
+$(eval $(call patched_copy,$(LP_SRC),$(LP_RESULTS),$(LP_PATCHES),$(LP_RTL)))
 
 # Sign-off checks of the patched RTL and bench in CI
 # Coverage and mutants of release 1.1 take about 7 minutes, which would take
