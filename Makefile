@@ -33,6 +33,11 @@ PLACE_DENSITY ?= 0.62
 # 1 repairs slew, capacitance and fanout after the routed hold repair
 ROUTED_DESIGN_RULES ?=
 export ROUTED_DESIGN_RULES
+# 1 adds islands of spare cells after global placement (flow/spares.tcl),
+# which the scan chains then take in
+SPARE_CELLS ?=
+export SPARE_CELLS
+export STITCH_FROM := $(if $(SPARE_CELLS),spares,global_place)
 
 LIBERTY_GROUPS := SEQ INVBUF SIMPLE AO OA
 EQUIVALENCE_LIBS = $(foreach vt,$(VT),$(foreach group,$(LIBERTY_GROUPS),\
@@ -55,10 +60,11 @@ export SHIFT_SDC_FILE := $(SDC_SHIFT)
 export NUM_THREADS
 export PLACE_DENSITY
 
-STAGES := floorplan macros pins scan_swap power global_place scan_stitch place cts global_route route eco final
+STAGES := floorplan macros pins scan_swap power global_place $(if $(SPARE_CELLS),spares) scan_stitch place cts \
+    global_route route eco final
 FLOW_COMMON := flow/libraries.tcl $(SDC_FUNC)
 
-.PHONY: all synth $(STAGES) timing paths power-modes gds image pictures views release-views checks equivalence early ci ci-flow \
+.PHONY: all synth $(STAGES) timing paths power-modes gds image pictures views release-views spare-list checks equivalence early ci ci-flow \
     ci-signoff signoff clean FORCE
 .DELETE_ON_ERROR:
 
@@ -71,7 +77,7 @@ timing: $(REPORTS)/timing_figures.txt
 paths: $(REPORTS)/worst_paths.txt
 gds: $(RESULTS)/final.gds
 image: $(RESULTS)/final.png
-pictures: $(RESULTS)/final_units.png $(RESULTS)/final_clock_tree.png
+pictures: $(RESULTS)/final_units.png $(RESULTS)/final_clock_tree.png $(if $(SPARE_CELLS),$(RESULTS)/final_spares.png)
 equivalence: $(RESULTS)/equivalence.ok
 
 # Content stamps
@@ -102,7 +108,8 @@ $(RESULTS)/synth.v: $(RESULTS)/synth.v.sha256
 # Each stage reads the previous stage's database and writes its own, with a
 # DEF where another tool reads the result.
 define layout_stage
-$(RESULTS)/$(1).odb.sha256: STAMP_SETTINGS = $(strip $(VT) $(NUM_THREADS) $(PLACE_DENSITY) $(ROUTED_DESIGN_RULES))
+$(RESULTS)/$(1).odb.sha256: STAMP_SETTINGS = $(strip $(VT) $(NUM_THREADS) $(PLACE_DENSITY) $(ROUTED_DESIGN_RULES) \
+    $(SPARE_CELLS))
 $(RESULTS)/$(1).odb.sha256: $(2) flow/$(1).tcl $(FLOW_COMMON)
 
 $(RESULTS)/$(1).odb $(3) &: $(RESULTS)/$(1).odb.sha256
@@ -118,7 +125,8 @@ $(eval $(call layout_stage,pins,$(RESULTS)/macros.odb))
 $(eval $(call layout_stage,scan_swap,$(RESULTS)/pins.odb))
 $(eval $(call layout_stage,power,$(RESULTS)/scan_swap.odb,$(RESULTS)/power.def))
 $(eval $(call layout_stage,global_place,$(RESULTS)/power.odb))
-$(eval $(call layout_stage,scan_stitch,$(RESULTS)/global_place.odb,$(RESULTS)/scan_stitch.v))
+$(if $(SPARE_CELLS),$(eval $(call layout_stage,spares,$(RESULTS)/global_place.odb)))
+$(eval $(call layout_stage,scan_stitch,$(RESULTS)/$(STITCH_FROM).odb,$(RESULTS)/scan_stitch.v))
 $(eval $(call layout_stage,place,$(RESULTS)/scan_stitch.odb,$(RESULTS)/placed.def $(RESULTS)/place.v))
 
 # Stages after placement time both corners and both modes.
@@ -158,7 +166,8 @@ $(REPORTS)/worst_paths.txt: $(RESULTS)/final.odb $(RESULTS)/final.spef scripts/w
 # Power of scan shift and of an idle lane
 # Estimates at SS for the modes that the sign-off workload does not run, and
 # the slew and load at the clock ports at SS and FF. They read the routed
-# database unless given another database or SPEF.
+# database unless given another database or SPEF. A release with power limits
+# for the two modes fails above either (IDLE_POWER_MW, SHIFT_POWER_MW).
 POWER_ODB ?= $(RESULTS)/final.odb
 POWER_SPEF ?= $(RESULTS)/final.spef
 
@@ -169,6 +178,7 @@ $(REPORTS)/power_modes.txt: $(POWER_ODB) $(POWER_SPEF) scripts/power_modes.tcl $
 	@rm -f $@
 	@date +%s > $(LOGS)/power_modes.start
 	@env POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_REPORT=$@ \
+	    IDLE_POWER_MW=$(IDLE_POWER_MW) SHIFT_POWER_MW=$(SHIFT_POWER_MW) \
 	    $(call run_layout_check,scripts/power_modes.tcl,$(LOGS)/power_modes.log)
 	@if [ "$$(cat $(LOGS)/power_modes.log.status)" != 0 ] || [ ! -s $@ ]; then \
 	    grep -h "ERROR\|^Error" $(LOGS)/power_modes.log | tail -3; \
@@ -221,6 +231,8 @@ $(RESULTS)/final_units.png.sha256: $(RESULTS)/final.def flow/image_units.tcl flo
     scripts/palette_png.py
 $(RESULTS)/final_clock_tree.png.sha256: $(RESULTS)/final.def flow/image_clock_tree.tcl flow/picture.tcl \
     flow/libraries.tcl scripts/palette_png.py
+$(RESULTS)/final_spares.png.sha256: $(RESULTS)/final.def flow/image_spares.tcl flow/picture.tcl flow/libraries.tcl \
+    scripts/palette_png.py
 
 $(RESULTS)/final_%.png: $(RESULTS)/final_%.png.sha256
 	@mkdir -p $(LOGS)
@@ -254,6 +266,13 @@ release-views: $(VIEWS)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(call co
         $(RESULTS)/final.def scripts/check_views.py
 	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --def $(RESULTS)/final.def \
 	    --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) | tee $(REPORTS)/check_views.txt; exit $${PIPESTATUS[0]}
+
+# The spare cells for later metal-only changes, where the release has them
+spare-list: $(VIEWS)/$(DESIGN)_spares.txt
+
+$(VIEWS)/$(DESIGN)_spares.txt: $(RESULTS)/final.def scripts/spare_list.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_list.py --def $< --output $@
 
 # The Liberty views are written from copies of the mode SDCs whose driving
 # cell leaves out the clock ports, because a model writer can fold the clock
@@ -303,7 +322,7 @@ $(RESULTS)/checks.ok: $(RESULTS)/scan_stitch.odb $(RESULTS)/power.def $(RESULTS)
 	CHECK_STAGE=scan_stitch CHECK_MODE=shift CHECK_SDC=$(SDC_SHIFT) $(call run_layout,flow/checks.tcl,$(LOGS)/checks_shift.log)
 	@grep -h "^checks:" $(LOGS)/checks_shift.log
 	python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --vt $(VT) --flow flow \
-	    --floorplan $(RESULTS)/power.def --placed $(RESULTS)/placed.def | tee $(REPORTS)/check_floorplan.txt; \
+	    --floorplan $(RESULTS)/power.def --placed $(RESULTS)/placed.def $(if $(SPARE_CELLS),--spares) | tee $(REPORTS)/check_floorplan.txt; \
 	    exit $${PIPESTATUS[0]}
 	touch $@
 
@@ -321,26 +340,27 @@ early: $(RESULTS)/placed.def
 ci-flow: checks equivalence early
 
 # CI runs every step, even after a failure, and ends with one count. The
-# steps run in three lanes side by side, each lane in its order: the sign-off
-# command's source and bench checks of the three designs, the flow of release
-# 1.0.1 through placement, and that of the 1.1 GHz grade. Release 1.1 shares
-# release 1.0.1's placement. The patched sources that two lanes read are made
-# first. Each step's output goes to its log, which is printed when all end.
-CI_LANES := ci-signoff,ci-eco-signoff,ci-grade-signoff checks,equivalence,early \
-    grade-checks,grade-equivalence,grade-early
+# steps run in four lanes side by side, each lane in its order: the sign-off
+# command's source and bench checks of the four designs, the flow of release
+# 1.0.1 through placement, that of the 1.1 GHz grade and that of the
+# low-power base. Release 1.1 shares release 1.0.1's placement. The patched
+# sources that the lanes read are made first. Each step's output goes to its
+# log, which is printed when all end.
+CI_LANES := ci-signoff,ci-eco-signoff,ci-grade-signoff,ci-lp-signoff checks,equivalence,early \
+    grade-checks,grade-equivalence,grade-early lp-checks,lp-equivalence,lp-early
 CI_LOGS := $(BUILD)/ci
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@for lane in eco-sources $(CI_LANES); do \
+	@for lane in eco-sources,lp-sources $(CI_LANES); do \
 	    ( for step in $${lane//,/ }; do \
 	        if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
 	            echo passed > $(CI_LOGS)/$$step.status; else echo failed > $(CI_LOGS)/$$step.status; fi; \
 	    done ) & \
-	    if [ $$lane = eco-sources ]; then wait; fi; \
+	    if [ $$lane = eco-sources,lp-sources ]; then wait; fi; \
 	done; wait
 	@passed=0; failed=0; \
-	for step in eco-sources $(subst $(comma), ,$(CI_LANES)); do \
+	for step in eco-sources lp-sources $(subst $(comma), ,$(CI_LANES)); do \
 	    cat $(CI_LOGS)/$$step.log; \
 	    status=$$(cat $(CI_LOGS)/$$step.status 2>/dev/null || echo failed); \
 	    echo "ci: $$step $$status"; \
@@ -354,19 +374,22 @@ ci-signoff:
 
 # The whole sign-off from a clean build: every stage of release 1.0.1 to the
 # GDS, the ECO of release 1.1 on its routed database, every stage of the
-# 1.1 GHz grade (release 1.2) to the GDS, the views of all three, the sign-off
-# command on each and the checks of our own on each. A failure of one
-# design's sign-off does not stop the others'.
+# 1.1 GHz grade (release 1.2) and of the low-power base (release 1.3) to the
+# GDS, the views of all four, the sign-off command on each and the checks of
+# our own on each. A failure of one design's sign-off does not stop the
+# others'.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS)
 	$(MAKE) --no-print-directory all image pictures paths release-views
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory eco-views check-lef-eco eco-equivalence
 	$(MAKE) --no-print-directory release-1.2
 	$(MAKE) --no-print-directory grade-views check-lef-grade grade-equivalence
+	$(MAKE) --no-print-directory release-1.3 lp-pictures
+	$(MAKE) --no-print-directory lp-views check-lef-lp lp-equivalence
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -374,6 +397,8 @@ signoff:
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k grade-own-checks || status=1; \
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k lp-own-checks || status=1; \
 	exit $$status
 
 # Checks of our own
@@ -381,7 +406,11 @@ signoff:
 # shift through every scan chain, the core clock tree at SS and FF, the SLVT
 # share and utilization, and the hand-off views against the routed macro.
 # They read the routed design unless given another netlist, DEF or SPEF.
-OWN_CHECKS := check-reset-x check-reset-x-netlist check-scan check-clock-tree check-cells check-liberty check-abutment
+# A release whose RTL gates the macro clocks sets MACRO_GATE_CHECK=1, which
+# adds the check of those gates.
+MACRO_GATE_CHECK ?=
+OWN_CHECKS := check-reset-x check-reset-x-netlist check-scan check-clock-tree check-cells check-liberty check-abutment \
+    $(if $(MACRO_GATE_CHECK),check-macro-gates)
 CHECKS_DIR := $(RESULTS)/own_checks
 CHECK_NETLIST ?= $(RESULTS)/final.v
 CHECK_DEF ?= $(RESULTS)/final.def
@@ -390,8 +419,11 @@ SIM_MODELS := $(sort $(wildcard rtl/models/*.v))
 RTL_CELL_MODELS := $(sort $(wildcard tests/models/*.v))
 RESET_BENCH := tests/reset/segura_tq_reset_tb.sv
 SCAN_BENCH := tests/scan/segura_tq_scan_tb.sv
+MACRO_GATE_BENCH := tests/gating/segura_macro_gate_tb.sv
+MACRO_GATE_RTL = $(filter %/segura_sram_256x64.sv %/segura_sram_256x128.sv %/segura_regfile_128x64.sv \
+    %/segura_clock_gate.sv,$(SYNTH_RTL))
 
-.PHONY: own-checks $(OWN_CHECKS)
+.PHONY: own-checks $(OWN_CHECKS) check-macro-gates
 
 own-checks: $(OWN_CHECKS)
 
@@ -407,6 +439,25 @@ check-reset-x-netlist: $(CHECK_NETLIST) $(SIM_MODELS) $(RESET_BENCH) scripts/cel
 	    --out $(CHECKS_DIR)/$@/cells.v
 	@printf '%s\n' $(CHECK_NETLIST) $(CHECKS_DIR)/$@/cells.v $(SIM_MODELS) $(RESET_BENCH) > $(CHECKS_DIR)/$@/files.f
 	@$(call run_gate_simulation,$(CHECKS_DIR)/$@/files.f,segura_tq_reset_tb,$(CHECKS_DIR)/$@/sim.log,+check_name=$@)
+	@python3 scripts/check_verdict.py --name $@ --log $(CHECKS_DIR)/$@/sim.log
+
+# The three macro wrappers alone, with random accesses and idle gaps. Every
+# macro clock pin must rise on exactly the edges that access its port, and
+# read data must match the bench's own copy of each memory. MACRO_GATE_FAULT
+# names a patch that plants a fault in a copy of those files, on which the
+# check must fail.
+MACRO_GATE_FAULT ?=
+MACRO_GATE_SOURCES = $(if $(MACRO_GATE_FAULT),$(addprefix $(CHECKS_DIR)/check-macro-gates/,$(MACRO_GATE_RTL)),\
+    $(MACRO_GATE_RTL))
+
+check-macro-gates: $(MACRO_GATE_RTL) $(SIM_MODELS) $(RTL_CELL_MODELS) $(MACRO_GATE_BENCH) $(MACRO_GATE_FAULT)
+	@rm -rf $(CHECKS_DIR)/$@ && mkdir -p $(CHECKS_DIR)/$@
+	@$(if $(MACRO_GATE_FAULT),cp --parents $(MACRO_GATE_RTL) $(CHECKS_DIR)/$@/ && \
+	    patch -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- -d $(CHECKS_DIR)/$@ \
+	    -i $(abspath $(MACRO_GATE_FAULT)) > $(CHECKS_DIR)/$@/fault.log 2>&1 || \
+	    { cat $(CHECKS_DIR)/$@/fault.log; echo "FAIL $@: $(MACRO_GATE_FAULT) does not apply"; exit 1; })
+	@printf '%s\n' $(MACRO_GATE_SOURCES) $(SIM_MODELS) $(RTL_CELL_MODELS) $(MACRO_GATE_BENCH) > $(CHECKS_DIR)/$@/files.f
+	@$(call run_simulation,$(CHECKS_DIR)/$@/files.f,segura_macro_gate_tb,$(CHECKS_DIR)/$@/sim.log)
 	@python3 scripts/check_verdict.py --name $@ --log $(CHECKS_DIR)/$@/sim.log
 
 # The trace gives each chain's length and inversion to the bench, which
@@ -487,6 +538,7 @@ include eco/sources.mk
 ifeq ($(RESULTS),$(BUILD)/$(DESIGN))
 include eco/layout.mk
 include grade/segura_tq_1100.mk
+include lowpower/segura_tq_lp.mk
 endif
 
 ECO_OUTPUTS := $(addprefix $(ECO_RESULTS)/,final.odb final.def final.v final.spef final.gds)
@@ -494,7 +546,7 @@ eco_make = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) SYNTH_RTL="$(ECO_
 
 .PHONY: eco-views eco-own-checks check-lef-eco
 
-views: release-views eco-views check-lef-eco grade-views check-lef-grade
+views: release-views eco-views check-lef-eco grade-views check-lef-grade lp-views check-lef-lp
 
 eco-views: release-1.1
 	$(eco_make) release-views
@@ -519,4 +571,4 @@ check-lef-eco: release-views eco-views
 	$(call check_same_lef,check-lef-eco,$(ECO_RESULTS)/views/$(DESIGN).lef,release 1.1)
 
 clean:
-	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS)

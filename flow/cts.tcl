@@ -34,8 +34,35 @@ foreach inst [$block getInsts] {
 # Macro clock pins
 # The tree builder gives macros a tree of their own, clocked well ahead of the
 # registers. Their clock pins are taken off now and hung on the register tree
-# once it stands. Each entry keeps the macro, its clock pins and the cell or
-# port that drove them.
+# once it stands. Each entry keeps the macro, its clock pins, the cell or port
+# that drove them, and the macro's own clock gate where it has one.
+proc clock_source {net} {
+    set source [list port [lindex [$net getBTerms] 0]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set source [list cell [$iterm getInst]]
+        }
+    }
+    return $source
+}
+
+# A macro clock gate drives macro clock pins and nothing else. Such a gate is
+# taken off its clock instead of the pins, and later hung where a macro's
+# buffer would stand, so it adds no stage to the macro's clock.
+proc macro_gate {net} {
+    lassign [clock_source $net] kind gate
+    if {$kind ne "cell" || ![regexp {^ICG} [[$gate getMaster] getName]]} {
+        return ""
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            return ""
+        }
+    }
+    return $gate
+}
+
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -47,16 +74,22 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL"} {
             error "cts: [$inst getName] has an unconnected clock pin"
         }
-        set source [list port [lindex [$net getBTerms] 0]]
-        foreach other [$net getITerms] {
-            if {[$other isOutputSignal]} {
-                set source [list cell [$other getInst]]
-            }
+        set gate [macro_gate $net]
+        if {$gate ne ""} {
+            set gate_clock [$gate findITerm CLK]
+            lappend macro_clocks [list $inst [list [[$iterm getMTerm] getName]] \
+                [clock_source [$gate_clock getNet]] $gate]
+            $gate_clock disconnect
+            [$iterm getNet] setSigType CLOCK
+            continue
         }
+        set source [clock_source $net]
         lappend pins [[$iterm getMTerm] getName]
         $iterm disconnect
     }
-    lappend macro_clocks [list $inst $pins $source]
+    if {[llength $pins]} {
+        lappend macro_clocks [list $inst $pins $source ""]
+    }
 }
 
 # Trees
@@ -121,7 +154,7 @@ proc pin_center {inst name} {
 
 set hung {}
 foreach entry $macro_clocks {
-    lassign $entry inst pins source
+    lassign $entry inst pins source gate
     lassign $source kind driver
     if {$kind eq "port"} {
         set root [$driver getNet]
@@ -145,8 +178,8 @@ foreach entry $macro_clocks {
     }
 
     # The feed is the net above the leaf's own parent, unless that parent is a
-    # clock gate. The new buffer stands in the pin channel, just off the
-    # macro's pin edge.
+    # clock gate. The new buffer, or the macro's own gate, stands in the pin
+    # channel, just off the macro's pin edge.
     set feed [[$nearest findITerm A] getNet]
     foreach iterm [$feed getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -155,14 +188,19 @@ foreach entry $macro_clocks {
             set feed [[$parent findITerm A] getNet]
         }
     }
-    set name [string trim [regsub -all {[^A-Za-z0-9]+} [$inst getName] _] _]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] clkmacro_$name]
-    set clock_net [odb::dbNet_create $block clkmacro_${name}_net]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $clock_net
-    foreach pin $pins {
-        [$inst findITerm $pin] connect $clock_net
+    if {$gate eq ""} {
+        set name [string trim [regsub -all {[^A-Za-z0-9]+} [$inst getName] _] _]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] clkmacro_$name]
+        set clock_net [odb::dbNet_create $block clkmacro_${name}_net]
+        $clock_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $clock_net
+        foreach pin $pins {
+            [$inst findITerm $pin] connect $clock_net
+        }
+    } else {
+        set buffer $gate
+        [$gate findITerm CLK] connect $feed
     }
     set macro_box [$inst getBBox]
     set offset [expr {round(1.5 * $dbu)}]
@@ -174,7 +212,8 @@ foreach entry $macro_clocks {
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
     lappend hung [format "cts: %s hung on %s beside leaf %s, %.1f um away" \
-        [$inst getName] [$feed getName] [$nearest getName] [expr {double($best) / $dbu}]]
+        [expr {$gate eq "" ? [$inst getName] : "[$inst getName] [join $pins] by [$gate getName]"}] \
+        [$feed getName] [$nearest getName] [expr {double($best) / $dbu}]]
 }
 puts [join $hung \n]
 

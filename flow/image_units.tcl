@@ -218,15 +218,7 @@ foreach unit {control intake forward quantizer buffers inverse cost result} {
 draw_legend $legend
 
 # The whole die, cells and macros only
-set hidden {Nets/Signal Nets/Power Nets/Ground Nets/Clock Nets/Reset {Nets/Tie off} Nets/Scan Nets/Analog
-    {Instances/Physical/Fill cell} Instances/Physical/Welltap {Misc/Instances/Names} {Misc/Instances/Pins}
-    {Misc/Instances/Blockages} {Misc/Scale bar} Blockages/Placement Instances/StdCells/Combinational Instances/StdCells/Sequential}
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] in {ROUTING CUT}} {
-        lappend hidden Layers/[$layer getName]
-    }
-}
-save_die_picture $hidden
+save_cells_picture
 
 } message]} {
     puts "image: $message"

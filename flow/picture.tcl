@@ -33,3 +33,18 @@ proc save_die_picture {hidden} {
     save_image -area $area -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_FILE)
     puts "image: saved $::env(IMAGE_FILE)"
 }
+
+# The whole die with its cells and macros, without wires, fill, taps or
+# names; plain cells are left out, so that only highlighted ones show.
+proc save_cells_picture {} {
+    set hidden {Nets/Signal Nets/Power Nets/Ground Nets/Clock Nets/Reset {Nets/Tie off} Nets/Scan Nets/Analog
+        {Instances/Physical/Fill cell} Instances/Physical/Welltap {Misc/Instances/Names} {Misc/Instances/Pins}
+        {Misc/Instances/Blockages} {Misc/Scale bar} Blockages/Placement Instances/StdCells/Combinational
+        Instances/StdCells/Sequential}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] in {ROUTING CUT}} {
+            lappend hidden Layers/[$layer getName]
+        }
+    }
+    save_die_picture $hidden
+}

@@ -1,7 +1,9 @@
 # Eight scan chains, balanced by flop count and stitched by location
 
+# It reads the global placement, or the stage of spare cells after it where
+# the release has them (STITCH_FROM, set by the Makefile).
 source $::env(FLOW_DIR)/libraries.tcl
-open_stage global_place
+open_stage $::env(STITCH_FROM)
 
 set db [ord::get_db]
 set block [ord::get_db_block]

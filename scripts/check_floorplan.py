@@ -18,6 +18,15 @@ VT_SUFFIX = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
 MACRO_MASTERS = ("fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 
+# Spare islands: cells of each island by master family, and the share of the
+# placed cells that the spares may take, in percent. The spares are meant to be
+# about 1%, and the bounds allow for rounding to whole islands and for cells
+# that repair adds or removes after the spares are counted.
+SPARE_MIX = {"INV": 2, "BUF": 2, "NAND2": 2, "NOR2": 2, "AOI22": 1, "OAI22": 1, "SDFH": 1, "TIELO": 2}
+SPARE_SHARE_MIN = 0.7
+SPARE_SHARE_MAX = 1.5
+SPARE_NAME = re.compile(r"^spare_(\d+)_([a-z]+)(\d+)$")
+
 failures = []
 
 
@@ -562,6 +571,117 @@ def check_scan(design, masters):
         note(f"{len(lengths)} scan chains of {min(lengths)} to {max(lengths)} flops, {len(flops)} in all")
 
 
+def check_spares(design, masters, notch):
+    dbu = design["dbu"]
+    components = design["components"]
+    spares = {name: component for name, component in components.items() if name.startswith("spare_")}
+    if not spares:
+        fail("spares: the placed design has no spare cell")
+        return
+
+    pin_net = {}
+    drivers = {}
+    for net_name, net in design["nets"].items():
+        for first, second in net["terms"]:
+            pin_net[(first, second)] = net_name
+            if first == "PIN":
+                if design["pins"].get(second, {}).get("direction") == "INPUT":
+                    drivers[net_name] = ("PIN", second)
+                continue
+            master = masters.get(components.get(first, {}).get("master"))
+            if master and master["pins"].get(second, ("INPUT",))[0] == "OUTPUT":
+                drivers[net_name] = (first, second)
+
+    def clock_port(net_name):
+        for _ in range(64):
+            driver = drivers.get(net_name)
+            if driver is None or driver[0] == "PIN":
+                return driver[1] if driver else None
+            master = components[driver[0]]["master"]
+            through = "CLK" if master.startswith("ICG") else "A" if PASS_THROUGH.match(master) else None
+            net_name = pin_net.get((driver[0], through))
+            if net_name is None:
+                return None
+        return None
+
+    def tie_of(inst, pin):
+        driver = drivers.get(pin_net.get((inst, pin)))
+        if driver is None or driver[0] == "PIN" or not components[driver[0]]["master"].startswith("TIELO"):
+            return None
+        return driver[0]
+
+    # keep-outs: pin channels, the feed column and the notch
+    keep_outs = [("the notch", notch)]
+    for name, component in components.items():
+        master = masters[component["master"]]
+        if master["class"] != "BLOCK" or component["x"] is None:
+            continue
+        box = component_box(component, master, dbu)
+        depth = round(MIN_CHANNEL_UM * dbu)
+        if component["orient"] == "N":
+            keep_outs.append((f"the pin channel of {name}", (box[0] - depth, box[1], box[0], box[3])))
+        else:
+            keep_outs.append((f"the pin channel of {name}", (box[2], box[1], box[2] + depth, box[3])))
+    feed = [pin["rect"] for name, pin in design["pins"].items()
+            if name.startswith(("feed_in_", "feed_out_")) and pin["rect"]]
+    if not feed:
+        fail("spares: no feed pins to find the feed column")
+        return
+    keep_outs.append(("the feed column", (min(rect[0] for rect in feed), design["die"][1],
+                                          max(rect[2] for rect in feed), design["die"][3])))
+
+    problems = []
+    islands = defaultdict(list)
+    for name, component in sorted(spares.items()):
+        match = SPARE_NAME.match(name)
+        if not match:
+            problems.append(f"{name} is not named as a spare of an island")
+            continue
+        islands[int(match.group(1))].append(name)
+        master = component["master"]
+        if match.group(2) == "flop" or re.match(r"^(DFF|DHL|DLL|SDF)", master):
+            if not master.startswith("SDF"):
+                problems.append(f"spare flop {name} is {master}, not a scan flop")
+            elif tie_of(name, "D") is None:
+                problems.append(f"spare flop {name} has D untied")
+            elif clock_port(pin_net.get((name, "CLK"))) != "core_clk":
+                problems.append(f"spare flop {name} is not clocked from core_clk")
+        elif not master.startswith("TIELO"):
+            for pin, (direction, use) in masters[master]["pins"].items():
+                if use in ("POWER", "GROUND"):
+                    continue
+                if direction == "INPUT" and tie_of(name, pin) is None:
+                    problems.append(f"{name}/{pin} is not tied low")
+                if direction == "OUTPUT" and (name, pin) in pin_net:
+                    problems.append(f"{name}/{pin} is connected")
+        if component["x"] is None:
+            problems.append(f"{name} is not placed")
+            continue
+        box = component_box(component, masters[master], dbu)
+        for what, area in keep_outs:
+            if overlaps(box, area):
+                problems.append(f"{name} stands in {what}")
+
+    for island, names in sorted(islands.items()):
+        families = defaultdict(int)
+        for name in names:
+            family = re.match(r"^([A-Z]+\d*)", components[name]["master"])
+            families[family.group(1) if family else components[name]["master"]] += 1
+        if dict(families) != SPARE_MIX:
+            problems.append(f"island {island} holds {dict(sorted(families.items()))}")
+
+    placed = sum(1 for component in components.values() if masters[component["master"]]["class"] != "BLOCK")
+    share = 100.0 * len(spares) / placed
+    if not SPARE_SHARE_MIN <= share <= SPARE_SHARE_MAX:
+        problems.append(f"{len(spares)} spares are {share:.2f}% of {placed} placed cells, "
+                        f"not {SPARE_SHARE_MIN}% to {SPARE_SHARE_MAX}%")
+    if problems:
+        fail(f"spares: {'; '.join(problems[:6])}" + (f" and {len(problems) - 6} more" if len(problems) > 6 else ""))
+    else:
+        note(f"{len(spares)} spare cells in {len(islands)} islands, {share:.2f}% of {placed} placed cells, "
+             f"flops are scan flops on core_clk, none in a pin channel, the feed column or the notch")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--platform", required=True)
@@ -569,6 +689,7 @@ def main():
     parser.add_argument("--flow", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan with its grid")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--spares", action="store_true", help="check the islands of spare cells too")
     args = parser.parse_args()
 
     masters = {}
@@ -590,6 +711,8 @@ def main():
     check_cells(placed, masters, notch)
     check_routing_settings(args.flow)
     check_scan(placed, masters)
+    if args.spares:
+        check_spares(placed, masters, notch)
 
     if failures:
         print(f"check_floorplan: {len(failures)} failures")

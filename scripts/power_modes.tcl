@@ -45,9 +45,10 @@ proc power_groups {scene} {
 }
 
 # Clock pins by their rate, each held to the rate of its own clock in the
-# scene or to zero where the timer sees no clock. The session's time unit is
-# the picosecond of the cell views.
-proc clock_pin_rates {pins} {
+# scene or to zero where the timer sees no clock. A pin behind a macro clock
+# gate is held to the gate's output instead. The session's time unit is the
+# picosecond of the cell views.
+proc clock_pin_rates {pins gated} {
     set rates [dict create]
     foreach pin $pins {
         set activity [lindex [get_property $pin activity] 0]
@@ -61,10 +62,16 @@ proc clock_pin_rates {pins} {
         } elseif {[llength $clocks] > 1} {
             fail "[get_full_name $pin] has [llength $clocks] clocks"
         }
+        set rate [format "%.0f MHz" [expr {$expected / 2e6}]]
+        if {[dict exists $gated [get_full_name $pin]]} {
+            set gate_output [dict get $gated [get_full_name $pin]]
+            set expected [lindex [get_property $gate_output activity] 0]
+            set rate [expr {$expected == 0.0 ? "0 MHz" : "gated"}]
+        }
         if {abs($activity - $expected) > 1e-3 * max($expected, 1.0)} {
             fail [format "%s toggles %.4g times a second, its clock %.4g" [get_full_name $pin] $activity $expected]
         }
-        dict incr rates [format "%.0f MHz" [expr {$expected / 2e6}]]
+        dict incr rates $rate
     }
     return $rates
 }
@@ -116,14 +123,34 @@ if {$checked != $unannotated} {
 # cells whose activity is set
 set registers [get_cells [all_registers -cells] -filter "ref_name!~fake*"]
 set macros [get_cells -filter "ref_name=~fake*"]
-set gates [get_cells -filter "ref_name=~ICG*"]
-if {![llength $registers] || [llength $macros] != 10 || [llength $gates] != 6} {
-    fail "[llength $registers] registers, [llength $macros] SRAMs and regfiles and [llength $gates] clock gates"
+
+# Unit and macro clock gates
+# A macro clock gate drives macro clock pins alone. The unit gates (engines,
+# quantizer, cost, result and register file) drive registers.
+set unit_gates {}
+set macro_gates {}
+set gated_pins [dict create]
+foreach gate [get_cells -filter "ref_name=~ICG*"] {
+    set output [get_pins -of_objects $gate -filter "name==GCLK"]
+    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
+    set macro_loads [get_pins -quiet $loads -filter "ref_name=~fake*"]
+    if {[llength $loads] && [llength $macro_loads] == [llength $loads]} {
+        lappend macro_gates $gate
+        foreach load $macro_loads {
+            dict set gated_pins [get_full_name $load] $output
+        }
+    } else {
+        lappend unit_gates $gate
+    }
+}
+if {![llength $registers] || [llength $macros] != 10 || [llength $unit_gates] != 6 || [llength $macro_gates] ni {0 14}} {
+    fail "[llength $registers] registers, [llength $macros] SRAMs and regfiles, [llength $unit_gates] unit clock gates\
+        and [llength $macro_gates] macro clock gates"
 }
 set register_outputs [get_pins -of_objects $registers -filter "direction==output"]
 set macro_outputs [get_pins -of_objects $macros -filter "direction==output"]
-set gate_outputs [get_pins -of_objects $gates -filter "name==GCLK"]
-set gate_enables [get_pins -of_objects $gates -filter "name==ENA"]
+set gate_outputs [get_pins -of_objects $unit_gates -filter "name==GCLK"]
+set gate_enables [get_pins -of_objects [concat $unit_gates $macro_gates] -filter "name==ENA"]
 
 # The regfiles' read clocks are no register pins, so every macro clock pin
 # is added by name.
@@ -168,27 +195,39 @@ set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -clock core_c
 set_power_activity -pins $register_outputs -activity 0.5 -clock core_clk
 set_power_activity -pins $macro_outputs -activity 0 -duty 0.5
 
-# SE is tied to scan_en, so every gate is open in shift. Left alone, the
-# power engine drew each gate output from ENA and ran it below the clock rate,
-# so the outputs are set to follow the clock.
+# SE of a unit gate is tied to scan_en, so every unit gate is open in shift.
+# Left alone, the power engine drew each gate output from ENA and ran it below
+# the clock rate, so the outputs are set to follow the clock. A macro gate's
+# SE is tied low, so it passes the edges on which its shifted enable is high:
+# two transitions in each such cycle.
 set_power_activity -pins $gate_outputs -activity 2 -duty 0.5 -clock core_clk
+foreach gate $macro_gates {
+    set enable [lindex [get_property [get_pins -of_objects $gate -filter "name==ENA"] activity] 1]
+    if {![string is double -strict $enable]} {
+        fail "no duty at the enable of [get_full_name $gate]"
+    }
+    set_power_activity -pins [get_pins -of_objects $gate -filter "name==GCLK"] -activity [expr {2.0 * $enable}] \
+        -duty [expr {0.5 * $enable}] -clock core_clk
+}
 
-set shift_rates [clock_pin_rates $clock_pins]
+set shift_rates [clock_pin_rates $clock_pins $gated_pins]
 set shift [power_groups shift_ss]
 
 # Idle lane
 # With CONFIG.enable low, no unit in flight and no register access, the
-# sequencer holds all six gate enables low. The case analysis stops the
-# clock at the gates for the timer, and the gate outputs are set still for
-# the power engine, which does not take constants from the timer.
+# sequencer holds all six unit gate enables low, and no macro is accessed, so
+# the macro gates are closed too. The case analysis stops the clock at the
+# gates for the timer, and the gate outputs are set still for the power
+# engine, which does not take constants from the timer.
 set_scene ss
 set_case_analysis 0 $gate_enables
 unset_power_activity -input_ports [get_ports scan_in*]
 set_power_activity -input_ports [get_ports {scan_en test_mode}] -activity 0 -duty 0
 set_power_activity -pins $register_outputs -activity 0 -duty 0.5
-set_power_activity -pins $gate_outputs -activity 0 -duty 0
+set_power_activity -pins [get_pins -of_objects [concat $unit_gates $macro_gates] -filter "name==GCLK"] \
+    -activity 0 -duty 0
 
-set idle_rates [clock_pin_rates $clock_pins]
+set idle_rates [clock_pin_rates $clock_pins $gated_pins]
 set idle [power_groups ss]
 
 # The clock frequencies of the functional SDC, for the report (ps periods)
@@ -207,9 +246,25 @@ proc power_line {mode clocks groups} {
 proc rate_text {rates} {
     set parts {}
     dict for {rate count} $rates {
-        lappend parts [expr {$rate eq "0 MHz" ? "$count stopped" : "$count at $rate"}]
+        if {$rate eq "0 MHz"} {
+            lappend parts "$count stopped"
+        } elseif {$rate eq "gated"} {
+            lappend parts "$count following their macro gates"
+        } else {
+            lappend parts "$count at $rate"
+        }
     }
     join $parts ", "
+}
+
+set macro_gate_lines {}
+if {[llength $macro_gates]} {
+    set macro_gate_lines [list \
+        "Each of the [llength $macro_gates] SRAM and regfile clock pins has a clock gate of its own, enabled by its port's access" \
+        "and with SE tied low. In shift each macro gate passes the edges on which its enable, driven by the" \
+        "shifted registers, is high (the enable's propagated duty). When idle every macro gate is closed," \
+        "and the SRAMs and regfiles draw no clock pin energy." \
+        ""]
 }
 
 set source_commit [expr {[catch {exec git describe --always --dirty} commit] ? "unknown" : $commit}]
@@ -227,17 +282,18 @@ set lines [list \
     "Scan shift: the shift SDC, with both clocks at 100 MHz, scan_en and test_mode high, and the resets" \
     "released. Every register output and scan_in toggles 0.5 times a shift cycle (duty 0.5), and the" \
     "other inputs are held. The logic behind the registers takes the propagated activity. SE of every" \
-    "clock gate is tied to scan_en, so every gate is open. The SRAM and regfile outputs are held and" \
+    "unit clock gate is tied to scan_en, so every unit gate is open. The SRAM and regfile outputs are held and" \
     "their clocks run, so they draw their clock pin energy, their pin energy at the propagated activity" \
     "of their inputs, and their leakage. Nothing holds their enables low in shift, so they can be" \
     "accessed at random, and that energy is not in the views." \
     "" \
     "Idle lane: the functional SDC, with core_clk at [clock_mhz core_clk], fabric_clk at [clock_mhz fabric_clk], scan_en and" \
     "test_mode low and the resets released. CONFIG.enable is low, no unit is in flight and no register" \
-    "is accessed, so all six gates (both engines, quantizer, cost, result and register file) are" \
+    "is accessed, so all six unit gates (both engines, quantizer, cost, result and register file) are" \
     "closed. No data moves (register outputs at activity 0, duty 0.5, inputs held). The clock tree runs" \
     "up to the gates, and so do the registers, SRAMs and regfiles on the ungated clocks." \
     "" \
+    {*}$macro_gate_lines \
     "Register and macro clock pins in shift: [rate_text $shift_rates]." \
     "Register and macro clock pins when idle: [rate_text $idle_rates]." \
     "$unannotated drivers have no parasitics, each with no load." \
@@ -246,7 +302,7 @@ set lines [list \
     [power_line shift "100 MHz, 100 MHz" $shift] \
     [power_line idle $idle_clocks $idle] \
     "" \
-    "The clock network is the tree's buffers and the six gates. The registers count their clock pins." \
+    "The clock network is the tree's buffers and the clock gates. The registers count their clock pins." \
     "" \
     "Clock ports in the functional mode, with propagated clocks and driven by the SDC's BUFx4_ASAP7_75t_R." \
     "The slews are the late ones at the port, the pin capacitance is the larger of rise and fall at" \
@@ -255,12 +311,35 @@ set lines [list \
     "port        corner  rise (ps)  fall (ps)  pin load (fF)  wire (fF)  total load (fF)" \
     {*}$port_lines]
 
+# Limits of the release, where given
+set limit_lines {}
+set over {}
+foreach {mode groups variable} [list shift $shift SHIFT_POWER_MW idle $idle IDLE_POWER_MW] {
+    if {![info exists ::env($variable)] || $::env($variable) eq ""} continue
+    set limit $::env($variable)
+    if {![string is double -strict $limit]} {
+        fail "cannot read '$limit' as the $mode power limit"
+    }
+    set total [dict get $groups Total total]
+    set verdict [expr {$total <= $limit ? "within" : "over"}]
+    lappend limit_lines [format "%s: %.2f mW, %s the limit of %.2f mW" $mode $total $verdict $limit]
+    if {$verdict eq "over"} {
+        lappend over $mode
+    }
+}
+if {[llength $limit_lines]} {
+    lappend lines "" {*}$limit_lines
+}
+
 set text [join $lines \n]
+puts $text
+if {[llength $over]} {
+    fail "[join $over { and }] power over the limit"
+}
 set file [open $report.new w]
 puts $file $text
 close $file
 file rename -force $report.new $report
-puts $text
 
 } message]} {
     puts "Error: $message"
