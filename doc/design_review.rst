@@ -189,3 +189,69 @@ Two points were not faults as written and went into the plan as decisions.
 The clock tree is LVT, because an RVT tree from the mid-west pin estimates
 about 440 ps at SS, over the 350 ps limit. The level word layout is stated
 in the specification.
+
+The low-power base
+==================
+
+The plan of the low-power base (release 1.3: a clock gate on every macro
+clock pin, enables in the logic and islands of spare cells, in the outline
+and pins of release 1.0.1) was worked through with concrete cases before its
+implementation, and four failing cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The clock-tree stage hangs each macro clock pin on a BUFx8 two levels
+       above the nearest leaf under the pin's driver. With the gate in the
+       wrapper that driver is the gate, which has no leaf under it, so the
+       stage stops. An ICGx1 in the buffer's place would take about 144 ps
+       with 291 ps of slew into a 25 fF macro clock pin at SS, against 53 ps
+       for the BUFx8, which puts the macro pins near the 350 ps insertion
+       limit, past the 80 ps skew limit and past the macros' 227 ps input
+       slew, and takes about 36 ps from the macro input holds at FF.
+     - high
+     - The macro gate is an ICGx4 LVT cell of its own, one for each SRAM and
+       one for each regfile port. The clock-tree stage takes each macro gate
+       off its clock, builds the tree, and hangs the gate's clock input where
+       the BUFx8 would stand.
+     - the clock-tree check of our own over every flop and macro clock pin
+       at SS and FF, and the sign-off slew, setup and hold checks
+       (lp-2, lp-full-1)
+   * - L2
+     - A macro gate forced off in shift (enable ANDed with not scan_en)
+       stops the macro clocks under the shift SDC's constant scan_en. The 14
+       macro clock pins then become unclocked register pins and about 1,080
+       macro inputs unconstrained endpoints.
+     - high
+     - The macro gate's SE is tied low and its enable is the port's access
+       alone, with no scan_en term. In shift the gates follow the shifted
+       enables, so every macro stays clocked and timed.
+     - the checks of the placed design in both modes (lp-2 and CI), the
+       sign-off timing in shift (lp-full-1), and the shift power figure
+   * - L3
+     - A spare flop with its clock tied is not a scan flop in a chain, so it
+       fails the floorplan and scan checks, the clock-tree sink count and the
+       timer's unclocked-pin check, and a later change could not use it
+       without adding an unbalanced sink to a finished tree.
+     - medium
+     - Spare flops are scan flops with D tied low, on a core_clk leaf beside
+       their island, stitched into the chains, which stay balanced.
+     - the floorplan check with the spare count, the shift of all eight
+       chains and the clock-tree check (lp-2, lp-own-1)
+   * - L4
+     - The power-mode script stops unless it finds exactly six clock gates,
+       and in shift it drives every gate output at the clock rate, which
+       would charge the macro pins whatever their gating does.
+     - low
+     - The script tells the unit gates (six, driving registers) from the
+       macro gates (14, driving macro clock pins alone). When idle the macro
+       gates are closed, and in shift each follows the propagated duty of its
+       enable.
+     - the idle and shift power figures of release 1.3 (lp-own-1)

@@ -133,7 +133,12 @@ set gated_pins [dict create]
 foreach gate [get_cells -filter "ref_name=~ICG*"] {
     set output [get_pins -of_objects $gate -filter "name==GCLK"]
     set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"]
-    set macro_loads [get_pins -quiet $loads -filter "ref_name=~fake*"]
+    set macro_loads {}
+    foreach load $loads {
+        if {[string match fake* [get_property [get_property $load instance] ref_name]]} {
+            lappend macro_loads $load
+        }
+    }
     if {[llength $loads] && [llength $macro_loads] == [llength $loads]} {
         lappend macro_gates $gate
         foreach load $macro_loads {
