@@ -124,9 +124,10 @@ if {$checked != $unannotated} {
 set registers [get_cells [all_registers -cells] -filter "ref_name!~fake*"]
 set macros [get_cells -filter "ref_name=~fake*"]
 
-# Unit and macro clock gates
-# A macro clock gate drives macro clock pins alone. The unit gates (engines,
-# quantizer, cost, result and register file) drive registers.
+# Register and macro clock gates
+# A macro clock gate drives macro clock pins alone. The register gates drive
+# registers: the six unit gates (engines, quantizer, cost, result and register
+# file), and in release 1.3 the gates of register banks that load seldom.
 set unit_gates {}
 set macro_gates {}
 set gated_pins [dict create]
@@ -148,9 +149,9 @@ foreach gate [get_cells -filter "ref_name=~ICG*"] {
         lappend unit_gates $gate
     }
 }
-if {![llength $registers] || [llength $macros] != 10 || [llength $unit_gates] != 6 || [llength $macro_gates] ni {0 14}} {
-    fail "[llength $registers] registers, [llength $macros] SRAMs and regfiles, [llength $unit_gates] unit clock gates\
-        and [llength $macro_gates] macro clock gates"
+if {![llength $registers] || [llength $macros] != 10 || [llength $unit_gates] < 6 || [llength $macro_gates] ni {0 14}} {
+    fail "[llength $registers] registers, [llength $macros] SRAMs and regfiles, [llength $unit_gates] register clock\
+        gates and [llength $macro_gates] macro clock gates"
 }
 set register_outputs [get_pins -of_objects $registers -filter "direction==output"]
 set macro_outputs [get_pins -of_objects $macros -filter "direction==output"]
@@ -200,7 +201,8 @@ set_power_activity -input_ports [get_ports scan_in*] -activity 0.5 -clock core_c
 set_power_activity -pins $register_outputs -activity 0.5 -clock core_clk
 set_power_activity -pins $macro_outputs -activity 0 -duty 0.5
 
-# SE of a unit gate is tied to scan_en, so every unit gate is open in shift.
+# SE of a register gate is tied to scan_en, so every register gate is open in
+# shift.
 # Left alone, the power engine drew each gate output from ENA and ran it below
 # the clock rate, so the outputs are set to follow the clock. A macro gate's
 # SE is tied low, so it passes the edges on which its shifted enable is high:
@@ -220,8 +222,8 @@ set shift [power_groups shift_ss]
 
 # Idle lane
 # With CONFIG.enable low, no unit in flight and no register access, the
-# sequencer holds all six unit gate enables low, and no macro is accessed, so
-# the macro gates are closed too. The case analysis stops the clock at the
+# sequencer holds all six unit gate enables low, nothing loads the gated
+# register banks, and no macro is accessed, so every gate is closed. The case analysis stops the clock at the
 # gates for the timer, and the gate outputs are set still for the power
 # engine, which does not take constants from the timer.
 set_scene ss
@@ -287,16 +289,17 @@ set lines [list \
     "Scan shift: the shift SDC, with both clocks at 100 MHz, scan_en and test_mode high, and the resets" \
     "released. Every register output and scan_in toggles 0.5 times a shift cycle (duty 0.5), and the" \
     "other inputs are held. The logic behind the registers takes the propagated activity. SE of every" \
-    "unit clock gate is tied to scan_en, so every unit gate is open. The SRAM and regfile outputs are held and" \
+    "register clock gate is tied to scan_en, so every register gate is open. The SRAM and regfile outputs are held and" \
     "their clocks run, so they draw their clock pin energy, their pin energy at the propagated activity" \
     "of their inputs, and their leakage. Nothing holds their enables low in shift, so they can be" \
     "accessed at random, and that energy is not in the views." \
     "" \
     "Idle lane: the functional SDC, with core_clk at [clock_mhz core_clk], fabric_clk at [clock_mhz fabric_clk], scan_en and" \
     "test_mode low and the resets released. CONFIG.enable is low, no unit is in flight and no register" \
-    "is accessed, so all six unit gates (both engines, quantizer, cost, result and register file) are" \
-    "closed. No data moves (register outputs at activity 0, duty 0.5, inputs held). The clock tree runs" \
-    "up to the gates, and so do the registers, SRAMs and regfiles on the ungated clocks." \
+    "is accessed, so all [llength $unit_gates] register clock gates (the six of both engines, quantizer, cost, result and" \
+    "register file, and those of register banks) are closed. No data moves (register outputs at" \
+    "activity 0, duty 0.5, inputs held). The clock tree runs up to the gates, and so do the" \
+    "registers, SRAMs and regfiles on the ungated clocks." \
     "" \
     {*}$macro_gate_lines \
     "Register and macro clock pins in shift: [rate_text $shift_rates]." \
