@@ -53,3 +53,21 @@ segura_tq_eco,timed_endpoints,38394
 segura_tq_eco,unit16_cycles_at_8,2933
 segura_tq_eco,unit32_cycles_at_8,21735
 segura_tq_eco,wire_length_um,343812
+segura_tq_lp,bench_macs_per_engine,8
+segura_tq_lp,bench_unit16_cycles,2933
+segura_tq_lp,bench_unit32_cycles,21735
+segura_tq_lp,cell_area_um2,7679.21
+segura_tq_lp,core_area_um2,26571.5
+segura_tq_lp,die_area_um2,27310.1
+segura_tq_lp,excepted_endpoints,160
+segura_tq_lp,exceptions,10
+segura_tq_lp,hold_slack_ns,0.016023
+segura_tq_lp,max_delays_ns,1
+segura_tq_lp,period_ns,1
+segura_tq_lp,power_mw,54.014
+segura_tq_lp,setup_slack_ns,0.037782
+segura_tq_lp,synth_cells,47217
+segura_tq_lp,timed_endpoints,38536
+segura_tq_lp,unit16_cycles_at_8,2933
+segura_tq_lp,unit32_cycles_at_8,21735
+segura_tq_lp,wire_length_um,350525

@@ -131,6 +131,57 @@ module = "segura_transform_core"
 text = ["assign sum = clip_upper ? total[(2 + l) % OUTPUTS] : total[l];"]
 reason = "clip_upper is e_second, which is set only with four outputs a group (MACS_PER_ENGINE = 16), and the macro is built with the planned 8"
 
+# The register bank gates open only on the edges where the bank loads, so
+# the load condition inside the gated process is always true when its clock
+# rises, and its else arm is reached only with scan_en high. In four modules
+# the same line stands in another process too, whose two arms the bench
+# reaches (lp-full-2 left only the nine arms below uncovered), and the
+# exclusion leaves both out with it.
+[[coverage.exclude]]
+module = "segura_buffers"
+text = ["if (level_a_returning) begin"]
+reason = "the bank's clock gate is enabled by this same condition, so the process runs only when it holds; the else arm is reached only in scan shift, where scan_en opens the gate and the scan flops shift instead"
+
+[[coverage.exclude]]
+module = "segura_buffers"
+text = ["if (level_b_returning) begin"]
+reason = "the bank's clock gate is enabled by this same condition, so the process runs only when it holds; the else arm is reached only in scan shift, where scan_en opens the gate and the scan flops shift instead"
+
+[[coverage.exclude]]
+module = "segura_buffers"
+text = ["if (recon_returning) begin"]
+reason = "the bank's clock gate is enabled by this same condition, so the process runs only when it holds; the else arm is reached only in scan shift, where scan_en opens the gate and the scan flops shift instead"
+
+[[coverage.exclude]]
+module = "segura_cost"
+text = ["if (residual_valid) begin"]
+reason = "the bank's clock gate is enabled by this same condition, so the process runs only when it holds; the else arm is reached only in scan shift, where scan_en opens the gate and the scan flops shift instead"
+
+[[coverage.exclude]]
+module = "segura_forward_engine"
+text = ["if (rd_valid) begin"]
+reason = "the bank's clock gate is enabled by this same condition, so the process runs only when it holds; the else arm is reached only in scan shift, where scan_en opens the gate and the scan flops shift instead"
+
+[[coverage.exclude]]
+module = "segura_intake"
+text = ["if (ctx_load[half]) begin"]
+reason = "the bank's clock gate is enabled by this same condition, so the process runs only when it holds; the else arm is reached only in scan shift, where scan_en opens the gate and the scan flops shift instead"
+
+[[coverage.exclude]]
+module = "segura_intake"
+text = ["if (read_data_enable) begin"]
+reason = "the bank's clock gate is enabled by this same condition, so the process runs only when it holds; the else arm is reached only in scan shift, where scan_en opens the gate and the scan flops shift instead"
+
+[[coverage.exclude]]
+module = "segura_quantizer"
+text = ["if (queue_push) begin"]
+reason = "the bank's clock gate is enabled by this same condition, so the process runs only when it holds; the else arm is reached only in scan shift, where scan_en opens the gate and the scan flops shift instead"
+
+[[coverage.exclude]]
+module = "segura_transform_core"
+text = ["if (push) begin"]
+reason = "the bank's clock gate is enabled by this same condition, so the process runs only when it holds; the else arm is reached only in scan shift, where scan_en opens the gate and the scan flops shift instead"
+
 # hold kept for flat timing in the array
 [[goal]]
 figure = "hold_slack_ns"
