@@ -468,6 +468,115 @@ specification's scaled to 1.1 GHz.
 its abstract with release 1.0.1's. The record of its runs is
 ``runs/grade_1100.rst``.
 
+Release 1.3: the low-power base
+===============================
+
+Release 1.3 adds ``segura_tq_lp``, the lane of release 1.1 (the lane id in
+the header, ID 0x5E67_0002, the same results cycle for cycle) implemented
+from synthesis at 1.0 GHz for low power, with spare cells. It is built in the
+outline, pins, floorplan, macro placement and supply grid of release 1.0.1,
+and its LEF abstract is the same file (``make check-lef-lp``), so the chip
+places it at the same array site. Releases 1.0.1, 1.1 and 1.2 are unchanged
+and are built from the same checkout byte for byte.
+
+Choosing a release
+------------------
+
+A chip whose column runs at 1.0 GHz takes release 1.3 where power matters
+and release 1.1 where the released layout of 1.0.1 must be kept; both have
+the same function and cycle counts. Release 1.0.1 lacks the lane id, and the
+1.1 GHz grade (release 1.2) serves a column clocked at 1.1 GHz. Release 1.3
+is timed at 1.0 GHz only and must not be clocked faster. All eight copies of
+a column are of one release, because the feed path between abutted copies is
+checked between two copies of the same release. The views of every release
+carry the cell name ``segura_tq``, so a chip takes the views of one release
+into its build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at SS (0.63 V, 100 C)
+     - release 1.0.1
+     - release 1.1
+     - release 1.2 (1.1 GHz)
+     - release 1.3
+   * - workload run
+     - 86.3 mW (full-4)
+     - 86.3 mW (eco-full)
+     - 94.9 mW (grade-full-3)
+     - 54.0 mW (lp-full-2)
+   * - of which the specified macro powers
+     - 38.0 mW
+     - 38.0 mW
+     - 41.8 mW (scaled to 1.1 GHz)
+     - 38.0 mW
+   * - of which the macros' own views
+     - 35.0 mW
+     - 35.0 mW
+     - 38.4 mW
+     - 7.1 mW
+   * - idle lane, clocks running
+     - 19.5 mW (own-4)
+     - 19.5 mW (power-bad)
+     - 21.3 mW (grade-4)
+     - 2.4 mW (lp-own-2)
+   * - scan shift at 100 MHz
+     - 10.0 mW (own-4)
+     - 10.0 mW (power-bad)
+     - 10.3 mW (grade-4)
+     - 7.8 mW (lp-own-2)
+   * - leakage
+     - 1.44 mW
+     - 1.44 mW
+     - 1.45 mW
+     - 1.45 mW
+
+Every figure is an estimate. The SRAM and regfile views are typical only and
+charge 1.345 pJ on every clock edge, accessed or not, and nothing for an
+access. Of release 1.3's saving of 32.3 mW in the workload run, 27.9 mW is on
+the macros' clock pins, which its gates stop between accesses, and 4.4 mW is
+in the logic (flops 3.1 mW and clock tree 1.3 mW, from the register bank
+gates). A real memory's deselected clock power is lower than these views
+charge, so the macro part of the saving will be smaller on silicon with real
+memories, and the logic part stays.
+
+What differs
+------------
+
+* Every macro clock pin has its own clock gate, enabled by its port's access.
+  The gates' test enable is tied low, so in scan shift the macros are
+  clocked on the shifted enables and can be written at random. They are
+  outside the chains, as in every release.
+* Sixteen more clock gates clock the register banks that seldom load. Their
+  test enable is ``scan_en``, as for the unit gates.
+* The Liberty models, SPEF and netlists are those of release 1.3's own
+  layout (``build/segura_tq_lp/views/``). The clock tree differs a little:
+  insertion delay 230 to 271 ps at SS and 137 to 171 ps at FF, skew 42 and
+  34 ps (lp-own-2). Two abutted copies meet the feed path with hold +100.2 ps
+  at FF and setup +399.5 ps at SS from the Liberty views.
+* 533 spare cells stand in 41 islands for metal-only changes.
+
+Spare cells
+-----------
+
+The spare cells let a later fix be made in the metal layers alone, without
+new base layers. Each island holds one scan flop, two inverters, two
+buffers, two NAND2, two NOR2, an AOI22, an OAI22 and two tie-low cells.
+The logic spares' inputs are tied low and their outputs are open; a change
+cuts an input from its tie net, connects it and routes the output. The spare
+flop is clocked by ``core_clk`` from a leaf beside its island and sits in a
+scan chain with D tied low; a change that uses it takes D from the new
+logic, so the tree and the chains stay as they are. The islands lie on a
+grid over the standard-cell rows, with three more beside each of the
+sequencer, the register file, the cost unit and the result stream.
+``build/segura_tq_lp/views/segura_tq_spares.txt`` lists every spare with its
+cell, place in microns, orientation and island.
+
+``make release-1.3`` builds the release into ``build/segura_tq_lp/``,
+``make lp-views`` writes its views and the spare list, and
+``make check-lef-lp`` compares its abstract with release 1.0.1's. The record
+of its runs is ``runs/low_power.rst``.
+
 Known limits
 ============
 

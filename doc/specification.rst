@@ -1162,3 +1162,173 @@ full-4). The worst path is now in the quantizer's product, with 795 ps of
 data path; the forward engine's product path, the worst of release 1.0.1, is
 no longer among the worst, so the 25 ps came out of the data paths as
 planned and the tree was left as it is.
+
+The low-power base
+==================
+
+Release 1.3 adds a new base layout of the release 1.1 lane at 1.0 GHz,
+``segura_tq_lp``, for the encoder's next tape-out. Its function is release
+1.1's exactly (the lane id in the header, ID 0x5E67_0002, the same results
+cycle for cycle), and it is built in the outline, pin shapes, pin order,
+floorplan, macro placement and supply grid of release 1.0.1, so its LEF
+abstract is the same file and the chip places it at the same array site. It
+cuts the lane's power with clock gates on the macro clock pins and on the
+register banks that seldom load, and carries islands of spare cells for
+later metal-only changes. Every target of this specification holds as stated
+for the 1.0 GHz lane, with hold at FF of at least +10 ps. The workload's
+power at SS must be at most 72 mW, an idle lane with its clocks running at
+most 5 mW, and scan shift at most 10.0 mW.
+
+Where the power goes
+--------------------
+
+In release 1.1's workload run (86.3 mW at SS) 38.0 mW are the specified
+macro powers that the sign-off power check adds and 35.0 mW the macros' own
+Liberty power. Nearly all of the latter is on their 14 clock pins (six SRAMs,
+and a write and a read clock on each of the four regfiles): each pin is
+charged 1.345 pJ on every rising edge whether or not the macro is accessed,
+2.69 mW a pin at 1 GHz. The six SRAMs run on the free-running ``core_clk``,
+so they draw 16.1 mW even in an idle lane. A 32x32 unit of 21,735 cycles
+makes about 1,000 to 2,000 accesses to each level, reconstruction and
+residual buffer, so those clocks are idle over 90% of the time. The other
+13.3 mW are the logic: 3.4 mW in the clock tree, 7.3 mW in the flops (mostly
+their clock pins) and 2.7 mW in combinational cells. A flop costs 0.7 to
+0.9 uW at its clock pin whether or not it loads, so an enable on its data
+input saves almost nothing; only a clock gate does.
+
+Macro clock gates
+-----------------
+
+Every macro clock pin has its own clock gate inside its wrapper
+(``segura_sram_256x64``, ``segura_sram_256x128``,
+``segura_regfile_128x64``), enabled by that port's access: ``ce`` for an
+SRAM, ``we`` for a regfile's write clock and ``re`` for its read clock. This
+changes no result, because the macros change neither contents nor read data
+on an edge without an access. Every SRAM input comes from a register, so each
+gate's enable comes from a flop or a decode of flops and has nearly the whole
+cycle.
+
+The gate is an ICGx4 LVT cell behind ``segura_macro_clock_gate``. An ICGx1
+would take about 144 ps with 291 ps of slew into a 25 fF macro clock pin at
+SS, which would put the macro pins past the skew limit and past the macros'
+227 ps input slew. The clock-tree stage takes each macro gate off its clock
+before the tree is built and hangs its clock input where release 1.0.1 hangs
+the macro's BUFx8, two levels above the nearest leaf, one gate for each
+regfile port. The gate then takes the buffer's place, and the macro pins keep
+their early arrival for the macros' 50 ps input hold.
+
+The gate's test enable is tied low and ``scan_en`` does not reach it. In
+scan shift the gates follow the shifted ``ce``, ``we`` and ``re``, so every
+macro stays clocked and timed in both modes. The random accesses that result
+are harmless, because the macros are outside the chains.
+
+Register bank gates
+-------------------
+
+Sixteen more ``segura_clock_gate`` cells clock register banks that load
+seldom, each enabled by the bank's own load condition, with the data enable
+kept behind it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - gates
+     - enable
+   * - row buffer of each transform engine, one gate per slot
+     - 4
+     - the loader's ready for that slot
+   * - output FIFO of each transform engine
+     - 2
+     - push
+   * - forward engine's sample buffer
+     - 1
+     - residual read data returning
+   * - quantizer output queue, cost unit's residual queue
+     - 2
+     - push, residual word arriving
+   * - configuration copy of each residual half
+     - 2
+     - the half's header load
+   * - residual write and read data registers
+     - 2
+     - a beat written, a read returning
+   * - level and reconstruction read data registers
+     - 3
+     - a read returning
+
+None of these registers has a reset, so the gates need no reset term. Their
+test enable is ``scan_en``, as for the unit gates, so in shift every register
+gate is open and the chains shift through the banks. The gates were chosen
+from the per-instance power of the workload run, grouped by kind and unit
+with ``scripts/power_groups.py``, and each was kept only for a measured gain
+(``runs/low_power.rst``). Holding the operands of idle multipliers was not
+done: the engines issue in about 79% of the cycles, so it would save well
+under 1% of the multipliers' switching.
+
+Power budget
+------------
+
+The workload run at SS, grouped by ``scripts/power_groups.py`` from the
+sign-off power checks of release 1.1 (eco-power) and release 1.3
+(lp-full-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - release 1.1 (mW)
+     - release 1.3 (mW)
+   * - specified macro powers, added by the check
+     - 38.00
+     - 38.00
+   * - macros' own views (clock pins)
+     - 35.03
+     - 7.12
+   * - clock tree buffers and gates
+     - 3.37
+     - 2.08
+   * - flops
+     - 7.25
+     - 4.18
+   * - combinational cells
+     - 2.70
+     - 2.64
+   * - total (goal at most 72)
+     - 86.35
+     - 54.01
+
+Of the 32.3 mW saved, 27.9 mW are the macros' clock pins and 4.4 mW the
+logic. The 41 spare flops add 0.04 mW. An idle lane with its clocks running
+takes 2.4 mW (limit 5 mW) and scan shift 7.8 mW (limit 10.0 mW), by the
+power-mode script on the routed layout (lp-own-2). All of these are
+estimates, because the macro views are typical only and charge every clock
+edge, while a real memory's deselected clock power is lower. The macro part
+of the saving is therefore an upper bound, and the logic part stands as it
+is.
+
+Spare cells
+-----------
+
+About 1% of the placed cells are spares for metal-only changes: 41 islands
+of 13 cells each, 533 cells in all. Every island holds one scan flop
+(SDFHx1), two inverters, two buffers, two NAND2, two NOR2, an AOI22, an
+OAI22 and two tie-low cells, all RVT, in two rows about 2.5 um wide. The
+flow's spares stage adds them after the first global placement. It puts 29
+islands on an 18.9 um grid over the standard-cell rows, clear of the macros,
+the 8 um pin channel beside each macro's pin edge, the feed column and the
+notch, and three more beside each of the sequencer, the register file, the
+cost unit and the result stream, where late changes are most likely. Every
+logic input is tied low through the island's tie cell, the outputs are open,
+and the logic cells and tie nets are ``dont_touch``. The spare flop has its D
+tied low and its clock on ``core_clk``, so the tree builder hangs it on a
+leaf beside its island, and it is stitched into the scan chains, which stay
+balanced (1,125 to 1,126 flops). The views include the list of spare cells
+with their places.
+
+.. figure:: images/segura_tq_lp_spares.png
+
+   The spare islands of release 1.3 (green, numbered) over its placed units,
+   made by ``make lp-pictures`` on the layout of lp-3. The extra islands
+   stand beside the sequencer and register file (magenta), the cost unit
+   (yellow) and the result stream (red).

@@ -307,3 +307,138 @@ their checks) and ``release.rst`` (full-4, own-4, release-1 and release-2) and
 grade-own-4, grade-drc, eco-rtl-retry, release-4 and grade-release). ``signoff.csv`` holds the main figures of
 full-4, eco-full and grade-full-3, written by the sign-off command's
 ``--record``; later runs are held to them within 2%.
+   * - eco-power
+     - layout of release 1.1 rebuilt from 4493b54
+     - the power check of release 1.1 alone: 86.35 mW, grouped in runs/low_power.rst
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,525
+   * - lp-1
+     - working tree of 1d95220, macro clock gates, no spares
+     - routed, GDS
+     - +31.5 (flow)
+     - 0
+     - +16.6 (flow)
+     - 0
+     - 0
+     - 7,645
+   * - lp1-power
+     - layout of lp-1
+     - the power check alone: 58.20 mW
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,645
+   * - lp-2
+     - 15fd1c5, with 533 spare cells
+     - routed, GDS, views
+     - +21.4 (flow)
+     - 0
+     - +15.3 (flow)
+     - 0
+     - 0
+     - 7,617
+   * - lp-full-1
+     - layout of lp-2
+     - whole sign-off run, every check passed but the record (no row yet): 58.22 mW
+     - +31.2
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 7,617
+   * - lp-own-1
+     - layout of lp-2
+     - checks of our own all passing; the power-mode script stopped on a script fault, then shift 7.86 and idle 3.28 mW
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,617
+   * - power-bad
+     - release 1.1's layout, 479c50e
+     - power-mode script with release 1.3's limits: fails, shift 10.04 and idle 19.51 mW
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,525
+   * - pw-A to pw-final
+     - copies of the working tree, register bank gates, no spares
+     - routed and the power check alone: 56.09 to 53.87 mW, kept set 54.01 mW
+     - within 1 ps of lp-1 or better (flow)
+     - 0
+     - +16.6 (flow, pw-final)
+     - 0
+     - 0
+     - not measured
+   * - lp-3
+     - 4dda1e3
+     - routed, GDS, views, pictures
+     - +28.2 (flow)
+     - 0
+     - +16.3 (flow)
+     - 0
+     - 0
+     - 7,679
+   * - lp-full-2
+     - layout of lp-3, 4dda1e3
+     - whole sign-off run, SIGNOFF PASS (29), recorded: 54.01 mW
+     - +37.8
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 7,679
+   * - lp-own-2
+     - layout of lp-3
+     - checks of our own all passing, idle 2.44 and shift 7.77 mW
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,679
+   * - lp-cov-2
+     - RTL of 4dda1e3 with the nine exclusions
+     - the coverage check alone: 100% lines, 100% branches
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - eq-11
+     - placed netlist of lp-3
+     - equivalence with release 1.1's RTL: NOT-EQUIVALENT at the SRAM clock pins, as expected
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - base-rerun, grade-rerun
+     - 15fd1c5
+     - releases 1.0.1 and 1.2 rebuilt with the changed scripts: routed DEFs ca1b7255 and 812a0a97 as before
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,525, 7,616
+   * - ci-1
+     - 479c50e, clean checkout, empty home folder
+     - make ci: 15 passed, 0 failed, 8 minutes
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
