@@ -442,3 +442,12 @@ full-4, eco-full and grade-full-3, written by the sign-off command's
      - not routed
      - not routed
      - not measured
+   * - lp-drc
+     - layout of lp-3
+     - DRC draws of seeds 1 to 5 beside lp-full-2's default draw: 0 markers, 133 of 266 windows (50%)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,679

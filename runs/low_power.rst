@@ -206,6 +206,20 @@ abutment of two copies (setup +399.5 ps at SS and hold +100.2 ps at FF from
 the Liberty views), the macro gate bench and the power modes. The abstract
 is the same file as release 1.0.1's (check-lef-lp).
 
+DRC draws
+=========
+
+The deck runs on 58 of the die's 286 windows of 10 um in each draw. On the
+layout of lp-3 the default draw (in lp-full-2) and seeds 1 to 5, each run
+with ``--only drc`` and its own ``--out``, found 0 markers beyond the rules
+that stock blocks break. Each window's place was taken from the intersection
+of the extents of its clipped layers, which placed 320 of the 348 clips.
+Together the six draws covered 133 of the 266 windows outside the notch
+(50%), growing by 53, 29, 15, 17, 10 and 9. Each draw took 15 to 19 minutes
+beside other runs. Seeds 6 and 7 were started and stopped unfinished, to
+leave the cores to the release run. The other 133 windows were not checked
+by the deck.
+
 Left as it is
 =============
 

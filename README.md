@@ -10,7 +10,7 @@ The picture is the routed macro of release 1.0.1 (219.9 x 124.2 um, supply strap
 
 Four releases are built from this checkout. Releases 1.0.1 and 1.1 share one routed layout; release 1.2 is a second grade and release 1.3 a new base, each with a layout of its own.
 
-**Release 1.3** adds `segura_tq_lp`, the lane of release 1.1 (lane id in the header, ID 0x5E67_0002, the same results cycle for cycle) implemented from synthesis at 1.0 GHz for low power, in the outline, pins, floorplan, macro placement and grid of release 1.0.1: its LEF abstract is the same file as 1.0.1's (`make check-lef-lp`). One RTL patch on top of release 1.1's (`eco/release_1_3_rtl.patch`) gives every SRAM and regfile clock pin its own clock gate, enabled by that port's access, and puts sixteen clock gates on register banks that seldom load; release 1.1's bench runs on it unchanged. The clock-tree stage hangs each macro gate where release 1.0.1 hangs the macro's clock buffer, and a spares stage adds 533 spare cells in 41 islands after global placement (`lowpower/segura_tq_lp.mk`, `runs/low_power.rst`). Its sign-off run lp-full-2 (layout of commit 4dda1e3, lp-3) ended in **SIGNOFF PASS** (29 checks): setup +37.8 ps at SS, hold +16.0 ps at FF, no SLVT cell, **54.0 mW** in the workload run at SS (goal at most 72 mW; release 1.1: 86.3 mW), of which 27.9 mW less on the macros' clock pins and 4.4 mW less in the logic. The power-mode script gives 2.4 mW for an idle lane (at most 5 mW; release 1.1: 19.5 mW) and 7.8 mW for scan shift (at most 10.0 mW). Every check of our own passes on it (lp-own-2). **Release 1.3 is not yet released**: the whole `make signoff` from a clean checkout and the run with the release bars have not ended on it yet, and the DRC draws beyond the default are still to be counted (open list below).
+**Release 1.3** adds `segura_tq_lp`, the lane of release 1.1 (lane id in the header, ID 0x5E67_0002, the same results cycle for cycle) implemented from synthesis at 1.0 GHz for low power, in the outline, pins, floorplan, macro placement and grid of release 1.0.1: its LEF abstract is the same file as 1.0.1's (`make check-lef-lp`). One RTL patch on top of release 1.1's (`eco/release_1_3_rtl.patch`) gives every SRAM and regfile clock pin its own clock gate, enabled by that port's access, and puts sixteen clock gates on register banks that seldom load; release 1.1's bench runs on it unchanged. The clock-tree stage hangs each macro gate where release 1.0.1 hangs the macro's clock buffer, and a spares stage adds 533 spare cells in 41 islands after global placement (`lowpower/segura_tq_lp.mk`, `runs/low_power.rst`). Its sign-off run lp-full-2 (layout of commit 4dda1e3, lp-3) ended in **SIGNOFF PASS** (29 checks): setup +37.8 ps at SS, hold +16.0 ps at FF, no SLVT cell, **54.0 mW** in the workload run at SS (goal at most 72 mW; release 1.1: 86.3 mW), of which 27.9 mW less on the macros' clock pins and 4.4 mW less in the logic. The power-mode script gives 2.4 mW for an idle lane (at most 5 mW; release 1.1: 19.5 mW) and 7.8 mW for scan shift (at most 10.0 mW). Every check of our own passes on it (lp-own-2). **Release 1.3 is not yet released**: the whole `make signoff` from a clean checkout and the run with the release bars have not ended on it yet, (open list below).
 
 **Release 1.2** adds `segura_tq_1100`, the lane of release 1.1 (lane id in the header, ID 0x5E67_0002) implemented from synthesis for a 1.1 GHz core clock (909 ps), in the outline, pins and pin order of release 1.0.1: its LEF abstract is the same file as 1.0.1's (`make check-lef-grade`). It is built from release 1.1's patched sources with its own constraints (`constraints/segura_tq_1100_*.sdc`, port budgets kept in picoseconds), synthesis for the new period from LVT and RVT with registers named as the sign-off command's RTL reader names them, and a design-rule repair after the routed hold repair (`grade/segura_tq_1100.mk`, `runs/grade_1100.rst`). Its sign-off run grade-full-3 (layout of commit 2432638) ended in **SIGNOFF PASS** (29 checks): setup +28.0 ps at SS, hold +15.6 ps at FF, no SLVT cell, 94.9 mW in the workload run at 1.1 GHz. Every check of our own passes on it (grade-own-4). **Release 1.2 is signed off**: release-4, `make signoff` on a clean checkout of commit df79109, rebuilt the grade byte for byte and ended in SIGNOFF PASS for it (30 checks, lock and record compared), and its configuration with the release bars on the same build (grade-release) ended in SIGNOFF PASS (29 checks, nothing open). The grade is signed off by `signoff/segura_tq_1100.toml`.
 
@@ -27,11 +27,11 @@ The RTL in `rtl/` is frozen at the content of release 1.0 (commit f357b20 and th
 Open:
 
 - Release 1.1: the sign-off command's rtl check (`tool:` row above, `tb/pending`).
-- DRC ran on the windows of 10 um that the sign-off command draws. For release 1.0.1, seven draws (the default and seeds 1 to 6) covered 148 of the 266 windows outside the notch (56%) with no marker; release 1.1 ran the default draw only; for the grade, four draws (the default and seeds 1 to 3) covered 119 of the 266 windows (45%) with no marker. The rest of the die was not checked by the deck (`runs/release.rst`, `runs/grade_1100.rst`).
+- DRC ran on the windows of 10 um that the sign-off command draws. For release 1.0.1, seven draws (the default and seeds 1 to 6) covered 148 of the 266 windows outside the notch (56%) with no marker; release 1.1 ran the default draw only; for the grade, four draws (the default and seeds 1 to 3) covered 119 of the 266 windows (45%) with no marker; for release 1.3, six draws (the default and seeds 1 to 5) covered 133 of the 266 windows (50%) with no marker. The rest of the die was not checked by the deck (`runs/release.rst`, `runs/grade_1100.rst`, `runs/low_power.rst`).
 - Every figure that rests on the SRAM and regfile views is an estimate, because the kit's views are typical only. In the table these are power, IR drop and the macro paths. The worst setup and hold paths do not pass through a macro.
 - The testbench simulates one lane, as the sign-off command requires, so the second lane of release 1.1's lane id run is traffic on the feed bus only (`tb/README.rst`). The grade runs the same bench.
 - The grade's worst path, in the quantizer's product, has +28.0 ps at sign-off; no useful skew or tree change was needed or tried.
-- Release 1.3: the whole `make signoff` from a clean checkout and the sign-off run with the release bars are still to be run on it; until then it is signed off by lp-full-2 alone, a run in the working repository. Its DRC seeded draws are being counted (`runs/low_power.rst`).
+- Release 1.3: the whole `make signoff` from a clean checkout and the sign-off run with the release bars are still to be run on it; until then it is signed off by lp-full-2 alone, a run in the working repository. 
 - Release 1.3: one mutant of the sign-off command's draw survives (a level buffer's macro gate enable stuck at 1), because an open macro gate changes only power and the bench is release 1.1's; the figure is 29 of 30 against release 1.1's 30 of 30. `check-macro-gates` catches it. Nine else arms of the gated register banks are reached only in scan shift and are excluded from coverage with that reason.
 - Release 1.3: its function is held to release 1.1's by the bench, bit-exact on every candidate with the same cycle counts, and not by a proof: the equivalence checker compares macros at their pins, where the gated clocks differ by design (eq-11). Each of its netlists is proved equal to its own RTL.
 - Release 1.3's macro saving rests on the macro views, which charge every clock edge; a real memory's deselected clock power is lower, so that part of the saving is an upper bound.
