@@ -451,3 +451,48 @@ full-4, eco-full and grade-full-3, written by the sign-off command's
      - 0
      - 0
      - 7,679
+   * - ci-2
+     - 1fa394b, clean checkout, empty home folder
+     - make ci: 15 passed, 0 failed, 24 minutes beside the release run and another sign-off run
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - release-5
+     - 1fa394b, clean checkout (all four releases)
+     - make signoff: the four DEFs byte for byte as before; 1.1 SIGNOFF OPEN (rtl, tool row), the grade SIGNOFF PASS (30); our own checks passed on 1.0.1, 1.1 and the grade; 1.0.1's run stopped by the kernel for memory; the make stopped at its release 1.3 run
+     - +37.8 (1.3), +28.0 (grade)
+     - 0
+     - +16.0, +15.6
+     - 0
+     - 0
+     - 7,525, 7,525, 7,616, 7,679
+   * - lp-release
+     - layout of release-5, 1fa394b
+     - release 1.3's configuration with the release bars: SIGNOFF PASS (30), nothing open
+     - +37.8
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 7,679
+   * - lp-own-3
+     - layout of release-5
+     - checks of our own on release 1.3, all passing, idle 2.44 and shift 7.77 mW
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,679
+   * - base-signoff-rerun
+     - layout of release-5
+     - release 1.0.1's sign-off run again, alone: SIGNOFF PASS (29, lock and record compared)
+     - +41.5
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 7,525

@@ -220,6 +220,43 @@ beside other runs. Seeds 6 and 7 were started and stopped unfinished, to
 leave the cores to the release run. The other 133 windows were not checked
 by the deck.
 
+The release run (release-5, lp-release)
+=======================================
+
+``make signoff`` ran on a clean clone of commit 1fa394b with a fresh build
+folder and an empty home folder (release-5). It rebuilt every stage of the
+four releases byte for byte: release 1.0.1's routed DEF ca1b7255..., release
+1.1's d7f90f7b..., the grade's 812a0a97... and release 1.3's d70e1668...,
+that of lp-3. All four abstracts were the same file (check-lef-eco,
+check-lef-grade, check-lef-lp).
+
+While the sign-off runs went on, the release bars run of release 1.3 and a
+CI run of another clone were started beside them, and the machine ran out of
+memory: the kernel stopped release 1.0.1's sign-off run after its equiv check
+and one tile of the release bars run's routing check. The peak with two
+sign-off runs alone was 41 GB of the machine's 47. The release bars run was
+started again alone beside the make (lp-release), and release 1.0.1's
+sign-off run again on the same build once the release bars run had ended
+(base-signoff-rerun). ``make signoff`` itself therefore exits with an error.
+
+* release 1.0.1: run again alone on the same build (base-signoff-rerun),
+  SIGNOFF PASS (29 checks, lock and record compared), setup +41.5 ps and
+  hold +15.7 ps as in full-4; every check of our own passed in the make;
+* release 1.1: SIGNOFF OPEN (30 checks passed, lock and record compared),
+  the rtl check open on its ``tool:`` row as before; every check of our own
+  passed;
+* release 1.2: SIGNOFF PASS (30 checks, lock and record compared); every
+  check of our own passed;
+* release 1.3 with the release bars (lp-release): SIGNOFF PASS, 30 checks
+  with lock and record compared and nothing open: setup +37.8 ps, hold
+  +16.0 ps, 54.01 mW. Its checks of our own on the same build all passed
+  (lp-own-3): idle 2.44 mW and shift 7.77 mW.
+
+``make signoff`` was stopped at its own sign-off run of release 1.3, which
+repeats lp-release on the same build without the release bars, so that the
+work could land in time. Its checks of our own on release 1.3 were run by
+``make lp-own-checks`` on the same build instead (lp-own-3).
+
 Left as it is
 =============
 

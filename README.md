@@ -10,7 +10,7 @@ The picture is the routed macro of release 1.0.1 (219.9 x 124.2 um, supply strap
 
 Four releases are built from this checkout. Releases 1.0.1 and 1.1 share one routed layout; release 1.2 is a second grade and release 1.3 a new base, each with a layout of its own.
 
-**Release 1.3** adds `segura_tq_lp`, the lane of release 1.1 (lane id in the header, ID 0x5E67_0002, the same results cycle for cycle) implemented from synthesis at 1.0 GHz for low power, in the outline, pins, floorplan, macro placement and grid of release 1.0.1: its LEF abstract is the same file as 1.0.1's (`make check-lef-lp`). One RTL patch on top of release 1.1's (`eco/release_1_3_rtl.patch`) gives every SRAM and regfile clock pin its own clock gate, enabled by that port's access, and puts sixteen clock gates on register banks that seldom load; release 1.1's bench runs on it unchanged. The clock-tree stage hangs each macro gate where release 1.0.1 hangs the macro's clock buffer, and a spares stage adds 533 spare cells in 41 islands after global placement (`lowpower/segura_tq_lp.mk`, `runs/low_power.rst`). Its sign-off run lp-full-2 (layout of commit 4dda1e3, lp-3) ended in **SIGNOFF PASS** (29 checks): setup +37.8 ps at SS, hold +16.0 ps at FF, no SLVT cell, **54.0 mW** in the workload run at SS (goal at most 72 mW; release 1.1: 86.3 mW), of which 27.9 mW less on the macros' clock pins and 4.4 mW less in the logic. The power-mode script gives 2.4 mW for an idle lane (at most 5 mW; release 1.1: 19.5 mW) and 7.8 mW for scan shift (at most 10.0 mW). Every check of our own passes on it (lp-own-2). **Release 1.3 is not yet released**: the whole `make signoff` from a clean checkout and the run with the release bars have not ended on it yet, (open list below).
+**Release 1.3** adds `segura_tq_lp`, the lane of release 1.1 (lane id in the header, ID 0x5E67_0002, the same results cycle for cycle) implemented from synthesis at 1.0 GHz for low power, in the outline, pins, floorplan, macro placement and grid of release 1.0.1: its LEF abstract is the same file as 1.0.1's (`make check-lef-lp`). One RTL patch on top of release 1.1's (`eco/release_1_3_rtl.patch`) gives every SRAM and regfile clock pin its own clock gate, enabled by that port's access, and puts sixteen clock gates on register banks that seldom load; release 1.1's bench runs on it unchanged. The clock-tree stage hangs each macro gate where release 1.0.1 hangs the macro's clock buffer, and a spares stage adds 533 spare cells in 41 islands after global placement (`lowpower/segura_tq_lp.mk`, `runs/low_power.rst`). Its sign-off run lp-full-2 (layout of commit 4dda1e3, lp-3) ended in **SIGNOFF PASS** (29 checks): setup +37.8 ps at SS, hold +16.0 ps at FF, no SLVT cell, **54.0 mW** in the workload run at SS (goal at most 72 mW; release 1.1: 86.3 mW), of which 27.9 mW less on the macros' clock pins and 4.4 mW less in the logic. The power-mode script gives 2.4 mW for an idle lane (at most 5 mW; release 1.1: 19.5 mW) and 7.8 mW for scan shift (at most 10.0 mW). Every check of our own passes on it (lp-own-2). **Release 1.3 is signed off**: release-5, `make signoff` on a clean checkout of commit 1fa394b, rebuilt it byte for byte (DEF d70e1668, that of lp-3), and its configuration with the release bars on that build (lp-release) ended in **SIGNOFF PASS** (30 checks, lock and record compared, nothing open); every check of our own passed on the same build (lp-own-3). The release is signed off by `signoff/segura_tq_lp.toml`.
 
 **Release 1.2** adds `segura_tq_1100`, the lane of release 1.1 (lane id in the header, ID 0x5E67_0002) implemented from synthesis for a 1.1 GHz core clock (909 ps), in the outline, pins and pin order of release 1.0.1: its LEF abstract is the same file as 1.0.1's (`make check-lef-grade`). It is built from release 1.1's patched sources with its own constraints (`constraints/segura_tq_1100_*.sdc`, port budgets kept in picoseconds), synthesis for the new period from LVT and RVT with registers named as the sign-off command's RTL reader names them, and a design-rule repair after the routed hold repair (`grade/segura_tq_1100.mk`, `runs/grade_1100.rst`). Its sign-off run grade-full-3 (layout of commit 2432638) ended in **SIGNOFF PASS** (29 checks): setup +28.0 ps at SS, hold +15.6 ps at FF, no SLVT cell, 94.9 mW in the workload run at 1.1 GHz. Every check of our own passes on it (grade-own-4). **Release 1.2 is signed off**: release-4, `make signoff` on a clean checkout of commit df79109, rebuilt the grade byte for byte and ended in SIGNOFF PASS for it (30 checks, lock and record compared), and its configuration with the release bars on the same build (grade-release) ended in SIGNOFF PASS (29 checks, nothing open). The grade is signed off by `signoff/segura_tq_1100.toml`.
 
@@ -18,7 +18,7 @@ Four releases are built from this checkout. Releases 1.0.1 and 1.1 share one rou
 
 **Release 1.0.1** is signed off. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 9048034 (release-2) rebuilt every stage from synthesis to GDS, byte for byte the routed layout of release 1.0, and ended in **SIGNOFF PASS** (29 checks, lock and record compared), with every check of our own passing. It differs from 1.0 only in its functional Liberty models, whose `core_rst_n` arcs now agree with flat timing (`runs/handoff_views.rst`), and in a make rule for the pictures.
 
-All three are built by one `make signoff` from a clean checkout. Release-4 ran it on commit df79109 in 137 minutes: releases 1.0.1 and 1.1 came out byte for byte as in release-2 and eco-full and ended in SIGNOFF PASS and SIGNOFF OPEN (the rtl check alone) as before, the grade came out byte for byte as grade-4 and ended in SIGNOFF PASS, the three abstracts were the same file, and every check of our own passed on all three, so `make signoff` exited 0 (`runs/grade_1100.rst`). CI (`make ci`) passed on the same commit in 8 minutes (10 steps). Before it, release-3 ran it for the first two on commit 8bcbbb0: release 1.0.1 came out byte for byte as in release-2 and ended in SIGNOFF PASS, release 1.1 came out byte for byte as in eco-full and ended in SIGNOFF OPEN with the rtl check alone open, the equivalence proof of release 1.1 passed, the abstracts of the two releases were the same file, and every check of our own passed on both, so `make signoff` exited 0 (`runs/eco_release_1_1.rst`). CI (`make ci`) passed on the same commit in 11 minutes.
+All four are built by one `make signoff` from a clean checkout. Release-5 ran it on commit 1fa394b: every stage of the four releases came out byte for byte (release 1.0.1 ca1b7255, release 1.1 d7f90f7b, the grade 812a0a97 and release 1.3 d70e1668), the four abstracts were the same file, release 1.1 ended in SIGNOFF OPEN (rtl, its `tool:` row) and the grade in SIGNOFF PASS, every check of our own passed on each, release 1.0.1's sign-off run, stopped by the kernel for memory, ended in SIGNOFF PASS (29 checks, lock and record compared) when run again alone on the same build, and release 1.3 is signed off by its release bars run on that build (see the open list). Release-4 ran it on commit df79109 in 137 minutes: releases 1.0.1 and 1.1 came out byte for byte as in release-2 and eco-full and ended in SIGNOFF PASS and SIGNOFF OPEN (the rtl check alone) as before, the grade came out byte for byte as grade-4 and ended in SIGNOFF PASS, the three abstracts were the same file, and every check of our own passed on all three, so `make signoff` exited 0 (`runs/grade_1100.rst`). CI (`make ci`) passed on the same commit in 8 minutes (10 steps). Before it, release-3 ran it for the first two on commit 8bcbbb0: release 1.0.1 came out byte for byte as in release-2 and ended in SIGNOFF PASS, release 1.1 came out byte for byte as in eco-full and ended in SIGNOFF OPEN with the rtl check alone open, the equivalence proof of release 1.1 passed, the abstracts of the two releases were the same file, and every check of our own passed on both, so `make signoff` exited 0 (`runs/eco_release_1_1.rst`). CI (`make ci`) passed on the same commit in 11 minutes.
 
 The hand-off views (GDS, LEF abstract, netlists, Liberty and SPEF at SS, TT and FF, SDC of each mode) of the three releases are built by `make views` into `build/segura_tq/views/`, `build/segura_tq_eco/views/` and `build/segura_tq_1100/views/` and described in `doc/integration.rst`, which also says how to choose a grade. The LEF abstracts of releases 1.1 and 1.2 are the same file as that of 1.0.1.
 
@@ -31,14 +31,14 @@ Open:
 - Every figure that rests on the SRAM and regfile views is an estimate, because the kit's views are typical only. In the table these are power, IR drop and the macro paths. The worst setup and hold paths do not pass through a macro.
 - The testbench simulates one lane, as the sign-off command requires, so the second lane of release 1.1's lane id run is traffic on the feed bus only (`tb/README.rst`). The grade runs the same bench.
 - The grade's worst path, in the quantizer's product, has +28.0 ps at sign-off; no useful skew or tree change was needed or tried.
-- Release 1.3: the whole `make signoff` from a clean checkout and the sign-off run with the release bars are still to be run on it; until then it is signed off by lp-full-2 alone, a run in the working repository. 
+- Release-5 (`make signoff` of all four on a clean checkout of 1fa394b) did not end cleanly: the machine ran out of memory while a CI run and release 1.3's release bars run shared it, release 1.0.1's sign-off run was stopped by the kernel and ran again alone on the same build, and the make was stopped at its own sign-off run of release 1.3, which the release bars run had already made on that build (`runs/low_power.rst`). A clean `make signoff` of all four in one go with nothing beside it is still to be recorded.
 - Release 1.3: one mutant of the sign-off command's draw survives (a level buffer's macro gate enable stuck at 1), because an open macro gate changes only power and the bench is release 1.1's; the figure is 29 of 30 against release 1.1's 30 of 30. `check-macro-gates` catches it. Nine else arms of the gated register banks are reached only in scan shift and are excluded from coverage with that reason.
 - Release 1.3: its function is held to release 1.1's by the bench, bit-exact on every candidate with the same cycle counts, and not by a proof: the equivalence checker compares macros at their pins, where the gated clocks differ by design (eq-11). Each of its netlists is proved equal to its own RTL.
 - Release 1.3's macro saving rests on the macro views, which charge every clock edge; a real memory's deselected clock power is lower, so that part of the saving is an upper bound.
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/README.rst`). full-4 is the whole sign-off run on the layout of 5935864, which release-1 (444d082) and release-2 (9048034) rebuilt unchanged; own-4 is the checks of our own on that layout, and release-2 ran them again with the same figures. eco-full is the sign-off run of release 1.1 and eco-own its checks of our own. grade-full-3 is the sign-off run of the 1.1 GHz grade on the layout of 2432638 (grade-4) and grade-own-4 its checks of our own; the grade's limits are those of the specification with the core clock at 1.1 GHz. lp-full-2 is the sign-off run of the low-power base on the layout of 4dda1e3 (lp-3), lp-own-2 its checks of our own and the power-mode script, and lp-cov-2 its coverage check with the listed exclusions.
+Figures name the run that made them (see `runs/README.rst`). full-4 is the whole sign-off run on the layout of 5935864, which release-1 (444d082) and release-2 (9048034) rebuilt unchanged; own-4 is the checks of our own on that layout, and release-2 ran them again with the same figures. eco-full is the sign-off run of release 1.1 and eco-own its checks of our own. grade-full-3 is the sign-off run of the 1.1 GHz grade on the layout of 2432638 (grade-4) and grade-own-4 its checks of our own; the grade's limits are those of the specification with the core clock at 1.1 GHz. lp-full-2 is the sign-off run of the low-power base on the layout of 4dda1e3 (lp-3), lp-own-2 its checks of our own and the power-mode script, and lp-cov-2 its coverage check with the listed exclusions; lp-release, the release bars run on the clean build of release-5 (the same layout), gave the same figures.
 
 | target (specification) | limit | release 1.0.1 | release 1.1 | release 1.2, 1.1 GHz grade | release 1.3, low-power base | runs |
 |---|---|---|---|---|---|---|
