@@ -1,6 +1,6 @@
 # Patched sources: copies of the released RTL, bench, model and cases
 #
-# Release 1.1 and release 1.3 each read a copy of their own under their
+# Releases 1.1, 1.3 and 1.4 each read a copy of their own under their
 # results folder, patched in order. rtl/ and the released bench stay as they
 # are.
 
@@ -20,10 +20,18 @@ LP_PATCHES := $(ECO_PATCHES) eco/release_1_3_rtl.patch
 LP_RTL := $(sort $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(wildcard rtl/*.sv)))
 LP_SOURCES := $(LP_SRC)/.patched
 
-.PHONY: eco-sources lp-sources ci-eco-signoff
+LP_ECO := segura_tq_lp_eco
+LP_ECO_RESULTS := $(BUILD)/$(LP_ECO)
+LP_ECO_SRC := $(LP_ECO_RESULTS)/src
+LP_ECO_PATCHES := $(LP_PATCHES) eco/release_1_4_rtl.patch eco/release_1_4_tests.patch
+LP_ECO_RTL := $(sort $(patsubst rtl/%,$(LP_ECO_SRC)/rtl/%,$(wildcard rtl/*.sv)))
+LP_ECO_SOURCES := $(LP_ECO_SRC)/.patched
+
+.PHONY: eco-sources lp-sources lp-eco-sources ci-eco-signoff
 
 eco-sources: $(ECO_SOURCES)
 lp-sources: $(LP_SOURCES)
+lp-eco-sources: $(LP_ECO_SOURCES)
 
 # A copy is patched in a folder of its own and renamed into place, so a
 # patch that fails leaves the old copy as it was. The old copy is moved aside
@@ -57,6 +65,7 @@ endef
 
 $(eval $(call patched_copy,$(ECO_SRC),$(ECO_RESULTS),$(ECO_PATCHES),$(ECO_RTL)))
 $(eval $(call patched_copy,$(LP_SRC),$(LP_RESULTS),$(LP_PATCHES),$(LP_RTL)))
+$(eval $(call patched_copy,$(LP_ECO_SRC),$(LP_ECO_RESULTS),$(LP_ECO_PATCHES),$(LP_ECO_RTL)))
 
 # Sign-off checks of the patched RTL and bench in CI
 # Coverage and mutants of release 1.1 take about 7 minutes, which would take
