@@ -341,26 +341,28 @@ ci-flow: checks equivalence early
 
 # CI runs every step, even after a failure, and ends with one count. The
 # steps run in four lanes side by side, each lane in its order: the sign-off
-# command's source and bench checks of the four designs, the flow of release
-# 1.0.1 through placement, that of the 1.1 GHz grade and that of the
-# low-power base. Release 1.1 shares release 1.0.1's placement. The patched
-# sources that the lanes read are made first. Each step's output goes to its
+# command's source and bench checks of the five designs, the flow of release
+# 1.0.1 through placement, that of the 1.1 GHz grade, and that of the
+# low-power base followed by the metal-only change of release 1.4 on its
+# routed database, with the equivalence of its netlist. Release 1.1 shares
+# release 1.0.1's placement. The patched sources that the lanes read are made first. Each step's output goes to its
 # log, which is printed when all end.
-CI_LANES := ci-signoff,ci-eco-signoff,ci-grade-signoff,ci-lp-signoff checks,equivalence,early \
-    grade-checks,grade-equivalence,grade-early lp-checks,lp-equivalence,lp-early
+CI_LANES := ci-signoff,ci-eco-signoff,ci-grade-signoff,ci-lp-signoff,ci-lp-eco-signoff checks,equivalence,early \
+    grade-checks,grade-equivalence,grade-early \
+    lp-checks,lp-equivalence,lp-early,lp-eco-equivalence,check-lp-eco-start-fail
 CI_LOGS := $(BUILD)/ci
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@for lane in eco-sources,lp-sources $(CI_LANES); do \
+	@for lane in eco-sources,lp-sources,lp-eco-sources $(CI_LANES); do \
 	    ( for step in $${lane//,/ }; do \
 	        if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
 	            echo passed > $(CI_LOGS)/$$step.status; else echo failed > $(CI_LOGS)/$$step.status; fi; \
 	    done ) & \
-	    if [ $$lane = eco-sources,lp-sources ]; then wait; fi; \
+	    if [ $$lane = eco-sources,lp-sources,lp-eco-sources ]; then wait; fi; \
 	done; wait
 	@passed=0; failed=0; \
-	for step in eco-sources lp-sources $(subst $(comma), ,$(CI_LANES)); do \
+	for step in eco-sources lp-sources lp-eco-sources $(subst $(comma), ,$(CI_LANES)); do \
 	    cat $(CI_LOGS)/$$step.log; \
 	    status=$$(cat $(CI_LOGS)/$$step.status 2>/dev/null || echo failed); \
 	    echo "ci: $$step $$status"; \
@@ -375,14 +377,14 @@ ci-signoff:
 # The whole sign-off from a clean build: every stage of release 1.0.1 to the
 # GDS, the ECO of release 1.1 on its routed database, every stage of the
 # 1.1 GHz grade (release 1.2) and of the low-power base (release 1.3) to the
-# GDS, the views of all four, the sign-off command on each and the checks of
-# our own on each. A failure of one design's sign-off does not stop the
-# others'.
+# GDS, the metal-only change of release 1.4 on release 1.3's routed database,
+# the views of all five, the sign-off command on each and the checks of our
+# own on each. A failure of one design's sign-off does not stop the others'.
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff:
-	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS)
 	$(MAKE) --no-print-directory all image pictures paths release-views
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory eco-views check-lef-eco eco-equivalence
@@ -390,6 +392,8 @@ signoff:
 	$(MAKE) --no-print-directory grade-views check-lef-grade grade-equivalence
 	$(MAKE) --no-print-directory release-1.3 lp-pictures
 	$(MAKE) --no-print-directory lp-views check-lef-lp lp-equivalence
+	$(MAKE) --no-print-directory release-1.4 lp-eco-picture
+	$(MAKE) --no-print-directory lp-eco-views check-lef-lp-eco lp-eco-equivalence
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -399,6 +403,8 @@ signoff:
 	$(MAKE) --no-print-directory -k grade-own-checks || status=1; \
 	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k lp-own-checks || status=1; \
+	signoff run $(LP_ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k lp-eco-own-checks check-lp-eco-start-fail check-lp-eco-masks-fail || status=1; \
 	exit $$status
 
 # Checks of our own
@@ -539,6 +545,7 @@ ifeq ($(RESULTS),$(BUILD)/$(DESIGN))
 include eco/layout.mk
 include grade/segura_tq_1100.mk
 include lowpower/segura_tq_lp.mk
+include lowpower/segura_tq_lp_eco.mk
 endif
 
 ECO_OUTPUTS := $(addprefix $(ECO_RESULTS)/,final.odb final.def final.v final.spef final.gds)
@@ -546,7 +553,8 @@ eco_make = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) SYNTH_RTL="$(ECO_
 
 .PHONY: eco-views eco-own-checks check-lef-eco
 
-views: release-views eco-views check-lef-eco grade-views check-lef-grade lp-views check-lef-lp
+views: release-views eco-views check-lef-eco grade-views check-lef-grade lp-views check-lef-lp lp-eco-views \
+    check-lef-lp-eco
 
 eco-views: release-1.1
 	$(eco_make) release-views
@@ -571,4 +579,4 @@ check-lef-eco: release-views eco-views
 	$(call check_same_lef,check-lef-eco,$(ECO_RESULTS)/views/$(DESIGN).lef,release 1.1)
 
 clean:
-	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS)

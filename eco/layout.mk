@@ -36,7 +36,8 @@ $(ECO_RESULTS)/synth.v: $(ECO_RESULTS)/synth.v.sha256
 # The edit, its placement in filler sites and the routing of the nets that it
 # touched, on the released routed database and its extracted parasitics.
 $(ECO_RESULTS)/eco.odb.sha256: STAMP_SETTINGS = $(VT) $(NUM_THREADS)
-$(ECO_RESULTS)/eco.odb.sha256: $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_STAGE) $(FLOW_COMMON) $(LATE_COMMON)
+$(ECO_RESULTS)/eco.odb.sha256: $(ECO_START)/final.odb $(ECO_START)/final.spef $(ECO_STAGE) flow/eco_netlist.tcl $(FLOW_COMMON) \
+    $(LATE_COMMON)
 
 $(ECO_RESULTS)/eco.odb: $(ECO_RESULTS)/eco.odb.sha256
 	@mkdir -p $(ECO_REPORTS) $(ECO_LOGS)

@@ -45,8 +45,39 @@ def read_spares(path):
         })
     if not spares:
         raise ListError(f"{path} has no spare cell")
+    mark_use(text, spares)
     spares.sort(key=lambda spare: (spare["island"], spare["kind"], spare["number"]))
     return design.group(1), spares
+
+
+# Use
+# A gate is used once its output drives a net, the flop once its D leaves
+# the tie net. Tie cells hold the inputs of the others.
+def mark_use(text, spares):
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, re.S | re.M)
+    if not section:
+        raise ListError("the DEF has no NETS section")
+    names = {spare["name"] for spare in spares}
+    pins = {}
+    ties = set()
+    for statement in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if not match:
+            continue
+        head = statement.split("+", 1)[0]
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            if instance in names:
+                pins[(instance, pin)] = match.group(1)
+                if SPARE_NAME.match(instance).group(2) == "tie":
+                    ties.add(match.group(1))
+    for spare in spares:
+        if spare["kind"] == "tie":
+            spare["use"] = "tie"
+        elif spare["kind"] == "flop":
+            spare["use"] = "free" if pins.get((spare["name"], "D")) in ties else "used"
+        else:
+            outputs = [pin for (instance, pin) in pins if instance == spare["name"] and pin == "Y"]
+            spare["use"] = "used" if outputs else "free"
 
 
 def main():
@@ -57,22 +88,25 @@ def main():
 
     design, spares = read_spares(args.def_file)
     islands = len({spare["island"] for spare in spares})
+    used = [spare for spare in spares if spare["use"] == "used"]
+    free = [spare for spare in spares if spare["use"] == "free"]
     lines = [
         f"# Spare cells of {design} for metal-only changes, {len(spares)} in {islands} islands, "
         f"from {args.def_file}",
+        f"# {len(used)} used, {len(free)} free, {len(spares) - len(used) - len(free)} tie cells",
         "# x and y give the lower-left corner of the cell.",
-        f"# {'instance':<22} {'cell':<22} {'x_um':>9} {'y_um':>9} {'orient':<6} island",
+        f"# {'instance':<22} {'cell':<22} {'x_um':>9} {'y_um':>9} {'orient':<6} {'island':>6} use",
     ]
     for spare in spares:
         lines.append(f"  {spare['name']:<22} {spare['master']:<22} {spare['x']:9.3f} {spare['y']:9.3f} "
-                     f"{spare['orient']:<6} {spare['island']}")
+                     f"{spare['orient']:<6} {spare['island']:>6} {spare['use']}")
     text = "\n".join(lines) + "\n"
     if args.output:
         with open(args.output, "w") as output:
             output.write(text)
     else:
         sys.stdout.write(text)
-    print(f"spare_list: {len(spares)} spare cells in {islands} islands", file=sys.stderr)
+    print(f"spare_list: {len(spares)} spare cells in {islands} islands, {len(used)} used", file=sys.stderr)
     return 0
 
 

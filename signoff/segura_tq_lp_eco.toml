@@ -8,7 +8,9 @@ synth = "build/segura_tq_lp_eco/synth.v"
 def = "build/segura_tq_lp_eco/final.def"
 gds = "build/segura_tq_lp_eco/final.gds"
 
-# Metal and via masks M1 to M4 and V1 to V3 alone may change.
+# Metal and via masks M1 to M4 and V1 to V3 alone may change. The six spares
+# that the change uses keep their names, cells and places, so no check counts
+# them and none is listed under except.
 [frozen]
 start = "build/segura_tq_lp/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
