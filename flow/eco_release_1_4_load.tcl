@@ -1,11 +1,10 @@
-# Release 1.4: the edited design with its new wiring, extracted and timed
+# Release 1.4: the edited database with its new wiring, extracted and timed
 
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/corners.tcl
 set ::clock_tree_built 1
 read_corner_views
-read_physical_views
-read_def $::env(ECO_SPLICED_DEF)
+read_db $::env(ECO_EDIT_DB)
 read_sdc -mode func $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -15,22 +14,59 @@ add_shift_mode
 set reports $::env(REPORTS_DIR)
 set results $::env(RESULTS_DIR)
 set block [ord::get_db_block]
-# dont_touch is not carried by the DEF. The spares left and their tie nets
-# take it again, as the spare stage set it.
-set channel [open $::env(ECO_SPARES_USED)]
-set used [split [string trim [read $channel]] \n]
-close $channel
-set held 0
-foreach inst [$block getInsts] {
-    if {![string match spare_* [$inst getName]] || [$inst getName] in $used} continue
-    if {[string match SDF* [[$inst getMaster] getName]]} continue
-    $inst setDoNotTouch 1
-    incr held
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-        [[$inst getFirstOutput] getNet] setDoNotTouch 1
+set tech [[ord::get_db] getTech]
+
+# Wiring of the changed nets
+# The edited database keeps release 1.3's order of pins, nets and cells, which
+# the abstract and the DEF follow, so the changed nets take their new wiring
+# into it element by element rather than the database being read again from
+# the DEF.
+set wired 0
+proc set_wiring {name paths} {
+    global block tech wired
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: no net $name"
     }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach path $paths {
+        set layer [$tech findLayer [lindex $path 1]]
+        $encoder newPath $layer ROUTED
+        switch [lindex $path 0] {
+            wire {
+                lassign $path - - x1 y1 x2 y2
+                $encoder addPoint $x1 $y1
+                $encoder addPoint $x2 $y2
+            }
+            via {
+                lassign $path - - x y name
+                $encoder addPoint $x $y
+                set via [$tech findVia $name]
+                if {$via ne "NULL"} {
+                    $encoder addTechVia $via
+                } else {
+                    $encoder addVia [$block findVia $name]
+                }
+            }
+            rect {
+                lassign $path - - x y dx1 dy1 dx2 dy2
+                $encoder addPoint $x $y
+                $encoder addRect $dx1 $dy1 $dx2 $dy2
+            }
+        }
+    }
+    $encoder end
+    incr wired
 }
-puts "eco: dont_touch on $held spare gates left, [llength $used] used"
+
+source $::env(ECO_WIRING)
+puts "eco: wiring of $wired changed nets taken from the spliced DEF"
 
 # Timing at the edited endpoints
 proc slack_line {label} {

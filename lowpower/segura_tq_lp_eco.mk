@@ -103,14 +103,19 @@ $(LP_ECO_REPORTS)/masks.txt: $(LP_ECO_RESULTS)/final.def $(LP_ECO_START)/final.d
 	$(call lp_eco_compare,$<,$@.new) || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
-# The spliced design, extracted and timed, then the base's final stage
+# The edited database with the changed nets' new wiring, extracted and
+# timed, then the base's final stage
+$(LP_ECO_RESULTS)/eco_wiring.tcl: $(LP_ECO_RESULTS)/eco_spliced.def $(LP_ECO_RESULTS)/eco_edits.json scripts/eco_wires.py
+	$(ECO_WIRES) wiring --design $< --edits $(LP_ECO_RESULTS)/eco_edits.json --output $@.new
+	@mv $@.new $@
+
 $(LP_ECO_RESULTS)/eco.odb.sha256: STAMP_SETTINGS = $(LP_VT) $(NUM_THREADS)
-$(LP_ECO_RESULTS)/eco.odb.sha256: $(LP_ECO_RESULTS)/eco_spliced.def $(LP_ECO_REPORTS)/masks_spliced.txt \
-    $(LP_ECO_RESULTS)/eco_spares_used.txt flow/eco_release_1_4_load.tcl $(FLOW_COMMON) $(LATE_COMMON)
+$(LP_ECO_RESULTS)/eco.odb.sha256: $(LP_ECO_RESULTS)/eco_edit.odb $(LP_ECO_RESULTS)/eco_wiring.tcl \
+    $(LP_ECO_REPORTS)/masks_spliced.txt flow/eco_release_1_4_load.tcl $(FLOW_COMMON) $(LATE_COMMON)
 
 $(LP_ECO_RESULTS)/eco.odb: $(LP_ECO_RESULTS)/eco.odb.sha256
 	@date +%s > $(LP_ECO_LOGS)/eco.start
-	ECO_SPLICED_DEF=$(LP_ECO_RESULTS)/eco_spliced.def ECO_SPARES_USED=$(LP_ECO_RESULTS)/eco_spares_used.txt FLOW_VT="$(LP_VT)" \
+	ECO_EDIT_DB=$(LP_ECO_RESULTS)/eco_edit.odb ECO_WIRING=$(LP_ECO_RESULTS)/eco_wiring.tcl FLOW_VT="$(LP_VT)" \
 	    $(LP_ECO_LAYOUT_DIRS) $(call run_layout,flow/eco_release_1_4_load.tcl,$(LP_ECO_LOGS)/eco.log)
 	@grep -h "^eco" $(LP_ECO_LOGS)/eco.log
 	@echo "lp eco load $$(( $$(date +%s) - $$(cat $(LP_ECO_LOGS)/eco.start) )) s" | tee $(LP_ECO_REPORTS)/eco.time

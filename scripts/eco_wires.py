@@ -670,6 +670,31 @@ def boxes_of(elements):
     return " ".join(boxes)
 
 
+def command_wiring(arguments):
+    """Tcl data that draws the changed nets' wiring, element by element, in a database"""
+    tech = read_tech(arguments.tech)
+    design = Def(arguments.design)
+    edits = json.load(open(arguments.edits))
+    nets = sorted(set(edits["leaving"]) | set(edits["new"]) | set(edits["tapped"]))
+    with open(arguments.output, "w") as handle:
+        for net in nets:
+            _, elements = net_elements(tech, design, net)
+            paths = []
+            for element in elements:
+                words = element.text.replace("(", " ").replace(")", " ").split()
+                if element.kind == "wire":
+                    if "TAPER" in words or len(words) != 5:
+                        raise WireError(f"{net}: segment {element.text} has a taper or an extension")
+                    paths.append("{wire " + " ".join(words) + "}")
+                elif element.kind == "via":
+                    paths.append("{via " + " ".join(words) + "}")
+                else:
+                    paths.append("{rect " + " ".join(word for word in words if word != "RECT") + "}")
+            handle.write(f"set_wiring {{{net}}} {{{' '.join(paths)}}}\n")
+    print(f"wiring: {len(nets)} nets")
+    return 0
+
+
 def command_tops(arguments):
     """The highest wiring layer of each given net"""
     tech = read_tech(arguments.tech)
@@ -726,7 +751,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     for name, function in (("branch", command_branch), ("prune", command_prune), ("splice", command_splice),
                            ("compare", command_compare), ("scratch", command_scratch),
-                           ("tops", command_tops)):
+                           ("tops", command_tops), ("wiring", command_wiring)):
         sub = commands.add_parser(name, help=function.__doc__)
         sub.set_defaults(function=function)
         if name == "compare":
@@ -744,7 +769,7 @@ def main():
             sub.add_argument("--hold", required=True)
         if name == "tops":
             sub.add_argument("--nets", nargs="+", required=True)
-        if name in ("prune", "splice", "scratch"):
+        if name in ("prune", "splice", "scratch", "wiring"):
             sub.add_argument("--edits", required=True)
         if name in ("splice", "scratch"):
             sub.add_argument("--rip", nargs="*", default=[],
