@@ -380,8 +380,11 @@ ci-signoff:
 # GDS, the metal-only change of release 1.4 on release 1.3's routed database,
 # the views of all five, the sign-off command on each and the checks of our
 # own on each. A failure of one design's sign-off does not stop the others'.
-# SIGNOFF_FLAGS=--release applies the release bars.
+# SIGNOFF_FLAGS=--release applies the release bars to every release, and
+# LP_ECO_SIGNOFF_FLAGS=--release to release 1.4 alone, since release 1.1 stays
+# open on its tool row.
 SIGNOFF_FLAGS ?=
+LP_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff:
 	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS)
@@ -403,7 +406,7 @@ signoff:
 	$(MAKE) --no-print-directory -k grade-own-checks || status=1; \
 	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k lp-own-checks || status=1; \
-	signoff run $(LP_ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(LP_ECO_SIGNOFF_CONFIG) $(LP_ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k lp-eco-own-checks check-lp-eco-start-fail check-lp-eco-masks-fail || status=1; \
 	exit $$status
 

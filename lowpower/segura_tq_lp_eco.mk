@@ -43,10 +43,13 @@ $(LP_ECO_RESULTS)/synth.v: $(LP_ECO_RESULTS)/synth.v.sha256
 	@echo "lp eco synth $$(( $$(date +%s) - $$(cat $(LP_ECO_LOGS)/synth.start) )) s" | tee $(LP_ECO_REPORTS)/synth.time
 
 # The edit
-# The start DEF must be the released one, whose sha256 is committed.
+# The start DEF must be the released one, whose sha256 is committed. Release
+# 1.3's second make builds the start database.
+$(LP_ECO_START)/final.odb $(LP_ECO_START)/final.def: | lp-final ;
+
 $(LP_ECO_RESULTS)/eco_edit.odb.sha256: STAMP_SETTINGS = $(LP_VT) $(NUM_THREADS)
 $(LP_ECO_RESULTS)/eco_edit.odb.sha256: $(LP_ECO_START)/final.odb $(LP_ECO_START)/final.def $(LP_ECO_START_SUM) \
-    flow/eco_release_1_4.tcl flow/eco_netlist.tcl scripts/eco_wires.py flow/libraries.tcl | lp-final
+    flow/eco_release_1_4.tcl flow/eco_netlist.tcl scripts/eco_wires.py flow/libraries.tcl
 
 $(LP_ECO_RESULTS)/eco_edit.odb $(LP_ECO_RESULTS)/eco_edit.def $(LP_ECO_RESULTS)/eco_edits.json \
     $(LP_ECO_RESULTS)/eco_spares_used.txt &: \
