@@ -71,3 +71,21 @@ segura_tq_lp,timed_endpoints,38536
 segura_tq_lp,unit16_cycles_at_8,2933
 segura_tq_lp,unit32_cycles_at_8,21735
 segura_tq_lp,wire_length_um,350525
+segura_tq_lp_eco,bench_macs_per_engine,8
+segura_tq_lp_eco,bench_unit16_cycles,2933
+segura_tq_lp_eco,bench_unit32_cycles,21735
+segura_tq_lp_eco,cell_area_um2,7679.21
+segura_tq_lp_eco,core_area_um2,26571.5
+segura_tq_lp_eco,die_area_um2,27310.1
+segura_tq_lp_eco,excepted_endpoints,160
+segura_tq_lp_eco,exceptions,10
+segura_tq_lp_eco,hold_slack_ns,0.016023
+segura_tq_lp_eco,max_delays_ns,1
+segura_tq_lp_eco,period_ns,1
+segura_tq_lp_eco,power_mw,54.014
+segura_tq_lp_eco,setup_slack_ns,0.037782
+segura_tq_lp_eco,synth_cells,46507
+segura_tq_lp_eco,timed_endpoints,38536
+segura_tq_lp_eco,unit16_cycles_at_8,2933
+segura_tq_lp_eco,unit32_cycles_at_8,21735
+segura_tq_lp_eco,wire_length_um,350607
