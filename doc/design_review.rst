@@ -255,3 +255,79 @@ implementation, and four failing cases were found.
        gates are closed, and in shift each follows the propagated duty of its
        enable.
      - the idle and shift power figures of release 1.3 (lp-own-1)
+
+The metal-only ECO
+==================
+
+The plan of release 1.4 (counters that a write clears and ID 0x5E67_0003,
+made with release 1.3's spare cells and metal only, V4 and above held) was
+worked through with concrete cases against the limits, error cases, mode
+changes and budgets before the stage was written. Five cases came out, one
+of them not a fault of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A changed net loses wiring on the held layers. A reset net of about
+       25 sinks that runs on M5 with V4 drops carries several of the
+       counters' reset inputs. Moving those inputs makes it a changed net,
+       and a router rips such a net up and routes it again, which changes
+       the V4 and M5 masks. Tapped decode nets and the tie nets carry the
+       same risk.
+     - high
+     - Changed nets keep their wiring. Only the wiring below V4 that served
+       a pin leaving its net is removed, only the new connections are
+       routed (M1 to M4), every other net is held, and a moved pin whose own
+       wiring reaches V4 is replaced by another input of the same function.
+       A net is tapped only if all its wiring lies below V4. The layers V4
+       to M9 are compared with release 1.3's right after the splice and
+       again on the final DEF.
+     - the stage's comparison (route-d, PASS; masks-fail-1, FAIL on net2002
+       ripped up whole), the sign-off frozen check with the base layers kept
+       and V4 to M9 held (eco14-1)
+   * - E2
+     - A clear of a small count exercises only the low counter bits, so a
+       high bit left on the old reset net would pass every run that clears
+       3. A 16-bit counter saturates in about 130,000 to 330,000 cycles, as
+       long as the workload run, so no stand-in is needed.
+     - medium
+     - The bench drives each counter to 0xFFFF, checks that it holds on one
+       more event, and clears it on the same edge as an event, expecting 0,
+       on the RTL and on the ECO netlist.
+     - the bench's counter runs; the planted fault
+       ``lp_eco_bit15_reset.patch`` (bit 15 of one counter on the old reset)
+   * - E3
+     - A clear could find the register bank's clock gate closed if its
+       enable held only decoded writes to writable registers and the count
+       events, so a write answered OKAY would leave the counter as it was.
+     - none as built
+     - No fix: the gate's enable is any of ``reg_valid``, ``result_done``,
+       ``malformed_inc``, ``dropped_inc`` or ``rst``, so every register
+       access opens it.
+     - the bench's clear of each counter with the lane idle
+   * - E4
+     - The frozen check compares with a rebuilt release 1.3, not the
+       released one, so a tool or thread-count change that moved one cell
+       by a site would let the change pass every frozen check on masks that
+       differ from the released ones.
+     - medium
+     - The stage compares the rebuilt start DEF with the released DEF's
+       sha256, committed with it, and stops on a difference.
+     - start-fail-1 (a copy with one spare cell placed elsewhere)
+   * - E5
+     - ID bit 0 cannot be set with one spare gate. The new bit is the OR of
+       its read term and the address-0 decode, and the island mix has no
+       OR2, so one inverting gate serves only where both complements exist
+       and can be tapped.
+     - low
+     - An inverter on the read term and a NOR2 with the address-0 decode,
+       since the only net of address not 0 runs on M6 and is not tapped.
+     - the bench's ID reads; the sign-off setup check on the read path
+       (eco14-1, reg_rdata[0] at +321 ps at SS in the flow)

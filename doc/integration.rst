@@ -484,7 +484,8 @@ Choosing a release
 
 A chip whose column runs at 1.0 GHz takes release 1.3 where power matters
 and release 1.1 where the released layout of 1.0.1 must be kept; both have
-the same function and cycle counts. Release 1.0.1 lacks the lane id, and the
+the same function and cycle counts. Release 1.4 is release 1.3 with counters
+that a write clears (see below). Release 1.0.1 lacks the lane id, and the
 1.1 GHz grade (release 1.2) serves a column clocked at 1.1 GHz. Release 1.3
 is timed at 1.0 GHz only and must not be clocked faster. All eight copies of
 a column are of one release, because the feed path between abutted copies is
@@ -570,12 +571,43 @@ logic, so the tree and the chains stay as they are. The islands lie on a
 grid over the standard-cell rows, with three more beside each of the
 sequencer, the register file, the cost unit and the result stream.
 ``build/segura_tq_lp/views/segura_tq_spares.txt`` lists every spare with its
-cell, place in microns, orientation and island.
+cell, place in microns, orientation, island and use (free, used, or tie for
+the tie cells). A gate is used once its output drives a net, the flop once
+its D leaves the tie net.
 
 ``make release-1.3`` builds the release into ``build/segura_tq_lp/``,
 ``make lp-views`` writes its views and the spare list, and
 ``make check-lef-lp`` compares its abstract with release 1.0.1's. The record
 of its runs is ``runs/low_power.rst``.
+
+Release 1.4: counters that a write clears
+=========================================
+
+Release 1.4 (``segura_tq_lp_eco``) is release 1.3 with MALFORMED and DROPPED
+cleared by a write of any value, so that software can clear them in a
+running array, where a lane's core is never reset alone. ID reads
+0x5E67_0003. A clear on the same core edge as an event wins, and a write
+during a core reset is answered with ERROR and not performed. UNITS_DONE
+stays read only, and everything else (results, cycle counts, ports, timing
+views' arcs within the usual 10 ps, power) is release 1.3's.
+
+Software that runs on several releases reads ID first. Releases 1.0.1 to
+1.3 answer a write to a counter with OKAY and change nothing, so a driver
+that clears counters on 0x5E67_0003 and takes differences on older releases
+serves all of them.
+
+The change was made in the metal layers of release 1.3 with six of its
+spare cells: every cell stands where it stood and every shape on V4 and above
+is release 1.3's, so only the masks M1 to M4 and V1 to V3 are new. For the
+chip, release 1.4 takes release 1.3's place with the same abstract (the same
+LEF file as release 1.0.1's), the same power and the same timing at the
+ports. The spare list in the views marks the six spares as used.
+
+``make release-1.4`` builds the release into ``build/segura_tq_lp_eco/`` from
+a rebuild of release 1.3, which it first checks against the released DEF,
+``make lp-eco-views`` writes its views, and ``make check-lef-lp-eco``
+compares its abstract with release 1.0.1's. The record of its runs is
+``runs/eco_release_1_4.rst``.
 
 Known limits
 ============

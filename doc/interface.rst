@@ -472,10 +472,9 @@ read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - 0x5E67_0002
-     - constant; 0x5E67_0001 in releases 1.0 and 1.0.1. The 1.1 GHz grade
-       of release 1.2 has the function of release 1.1 and reads 0x5E67_0002
-       too: the grade is a timing variant, not a change that software sees
+     - 0x5E67_0003
+     - constant, one value for each function (see Telling the releases
+       apart)
    * - 0x004
      - CONFIG
      - RW
@@ -530,14 +529,14 @@ read 0 and ignore writes.
      - [31:0] packets completed, wraps at 2^32
    * - 0x048
      - MALFORMED
-     - RO
+     - RO, W clears
      - 0
-     - [15:0] malformed units, saturating
+     - [15:0] malformed units, saturating; a write of any value clears it
    * - 0x04C
      - DROPPED
-     - RO
+     - RO, W clears
      - 0
-     - [15:0] dropped units, saturating
+     - [15:0] dropped units, saturating; a write of any value clears it
    * - 0x050
      - CAPS
      - RO
@@ -547,7 +546,55 @@ read 0 and ignore writes.
 STATUS is a live view, and it reads 0 after a core reset because both halves
 are then free and uncredited and no packet is active. The result stream is
 active from the moment the result unit takes a packet until its last beat is
-transferred. The counters are cleared only by a core reset.
+transferred.
+
+Clearing the counters
+---------------------
+
+A core reset clears all three counters. In the array a lane's core is never
+reset alone, because that would cut the feed beats passing to the lanes below
+it, so from release 1.4 software can clear MALFORMED and DROPPED by writing
+any value to them. The write takes effect at the core edge on which the
+register access is taken (see Wait states), and a read that follows it
+returns 0 unless an event has come in between. When the clear and an
+increment fall on the same core edge, the clear wins and the counter reads 0
+afterwards, so an event on that edge is not counted. A counter that has
+saturated at 0xFFFF counts again from 0 after a clear. UNITS_DONE stays read
+only, because it wraps and software takes differences of it; a write to it
+is answered with OKAY and changes nothing. A write during a core reset is
+answered with ERROR and not performed, as every access then is, so it does
+not clear a counter. Releases 1.0.1 to 1.3 ignore writes to all three
+counters, and software tells them apart by ID.
+
+Telling the releases apart
+--------------------------
+
+ID changes with every change of function that software can see, and only
+then. The 1.1 GHz grade and the low-power base are implementations of
+release 1.1's function, so they read its ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - release
+     - ID
+     - what software sees
+   * - 1.0, 1.0.1
+     - 0x5E67_0001
+     - the base function; header bits [21:19] read zero
+   * - 1.1
+     - 0x5E67_0002
+     - the lane id in every result header
+   * - 1.2 (1.1 GHz grade)
+     - 0x5E67_0002
+     - release 1.1's function
+   * - 1.3 (low-power base)
+     - 0x5E67_0002
+     - release 1.1's function
+   * - 1.4
+     - 0x5E67_0003
+     - release 1.3 with MALFORMED and DROPPED cleared by a write
 
 Register writes and units
 -------------------------

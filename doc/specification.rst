@@ -1332,3 +1332,48 @@ with their places.
    made by ``make lp-pictures`` on the layout of lp-3. The extra islands
    stand beside the sequencer and register file (magenta), the cost unit
    (yellow) and the result stream (red).
+
+Counters that a write clears
+============================
+
+Release 1.4 is release 1.3 with one change of function. A write of any value
+to MALFORMED or DROPPED clears that counter, a clear on the same core edge as
+an event wins, and ID reads 0x5E67_0003 (see the interface description).
+Every other register, result and cycle count is release 1.3's. In the RTL
+each counter's synchronous reset term becomes ``rst || clear``, where
+``clear`` is the write strobe with ``reg_addr`` at the counter's word
+address (0x012 or 0x013), and ID bit 0 is set at address 0. Every target of
+this specification holds as for release 1.3.
+
+How it is made
+--------------
+
+The change is made on release 1.3's routed database with its spare cells
+and metal only: no cell is added, removed, moved or resized, so the base
+layers and every placed instance stay as they are. Every wire, via and
+shape on V4 and above (M5 to M7 and the supply layers M8 and M9) is release
+1.3's, so only the masks M1 to M4 and V1 to V3 change.
+
+The counters reset synchronously, so ``rst`` enters each counter's
+next-state logic through gates, 15 of them for MALFORMED and 18 for DROPPED
+(including two gate inputs that take ``rst`` itself). For each counter a
+spare OAI22 forms ``reset = rst OR clear`` from three nets that the read
+multiplexer and the reset tree already hold, NOT write strobe, address not
+the counter's and ``rst_n``, and a spare inverter forms ``reset_n``. Each of
+the counter's reset inputs moves to the new net of its polarity. ID bit 0 is
+the read term ANDed with address not 0, made by a spare inverter on the term
+and a spare NOR2 with the address-0 decode. The register bank's clock gate
+opens on every register access (``reg_valid`` is one of its events), so a
+write that clears a counter always gets its clock edge. The clear path runs
+from the ``reg_valid``, ``reg_write`` and ``reg_addr`` flops to the counter
+flops in one core cycle.
+
+Six spares are used, all in the two islands beside the register file (23
+and 30): two OAI22, three inverters and a NOR2. The spare list in the views
+marks them as used and the other 445 as free (the 82 tie cells aside).
+
+.. figure:: images/segura_tq_lp_eco_change.png
+
+   The change over release 1.3's layout: the six used spares (red), the new
+   and tapped nets (cyan) and the nets that gave up counter inputs
+   (yellow), on M1 to M4, made by ``make lp-eco-picture``.

@@ -496,3 +496,93 @@ full-4, eco-full and grade-full-3, written by the sign-off command's
      - 0
      - 0
      - 7,525
+   * - route-a
+     - uncommitted stage before 27a7228
+     - release 1.4 wiring, tapped nets whole, M1 barred: stopped, three moved inputs without access and three tapped nets wired on M5 and M6
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 7,679
+   * - route-b
+     - uncommitted stage before 27a7228
+     - M1 allowed, one pin a tapped net: 137 router violations left
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 137
+     - 7,679
+   * - route-c
+     - uncommitted stage before 27a7228
+     - only nets wired below V4 tapped, one pin a tapped net: 105 router violations left
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 105
+     - 7,679
+   * - route-d
+     - 27a7228
+     - tapped nets given whole: 0 violations, V4 to M9 and every cell, pin and supply wire as release 1.3
+     - +28.2 (flow)
+     - 0
+     - +16.3 (flow)
+     - 0
+     - 0
+     - 7,679
+   * - eco14-1
+     - layout of route-d, bench patch before 991f788
+     - release 1.4 sign-off: every check passed but the record, which had no row yet
+     - +37.8
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 7,679
+   * - eco14-eq-1
+     - layout of route-d
+     - make lp-eco-equivalence: final netlist EQUIVALENT to the patched RTL, 109 s
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,679
+   * - masks-fail-1
+     - layout of route-d
+     - make check-lp-eco-masks-fail: net2002 ripped up whole, the comparison fails on 3 V4 and 5 M5 shapes
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,679
+   * - start-fail-1
+     - 27a7228
+     - make check-lp-eco-start-fail: the edit stops on a start DEF with one spare cell moved
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - lp-eco-own-1
+     - layout of route-d
+     - checks of our own on release 1.4: all passed; check-lef-lp-eco failed, the abstract listed the supply pins first
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,679
+   * - lp-holdmux
+     - layout of release 1.3 (d70e1668)
+     - power check alone and scripts/hold_mux_cost.py: 776 hold-path cells behind the register bank gates, 61.9 um2, 4.4 uW
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,679
