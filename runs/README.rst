@@ -586,3 +586,57 @@ full-4, eco-full and grade-full-3, written by the sign-off command's
      - 0
      - 0
      - 7,679
+   * - eco14-2
+     - layout of route-d, 991f788 bench
+     - release 1.4 sign-off with --record: SIGNOFF PASS (30), frozen table met, record row written
+     - +37.8
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 7,679
+   * - lp-eco-own-2
+     - layout of 9aa2f21 (final DEF as route-d)
+     - checks of our own on release 1.4 again: all passed, check-lef-lp-eco the same file
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,679
+   * - eco14-drc-1 to -3
+     - layout of route-d
+     - DRC draws of seeds 1 to 3 beside eco14-2's default draw: 0 markers, 114 of 266 windows (43%), one of the four windows with changed shapes
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,679
+   * - ci-3
+     - 5b08ecc, clean checkout, empty home folder
+     - make ci: 18 passed, 1 failed (lp-eco-equivalence: no rule for release 1.3's start database), 23 minutes beside two sign-off runs
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - ci-3-lane
+     - 3d86271 in ci-3's clone
+     - make lp-eco-equivalence after the fix: passed, 4.6 minutes
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 7,679
+   * - release-6
+     - 7faa869, clean checkout (all five releases), alone on the machine
+     - make signoff LP_ECO_SIGNOFF_FLAGS=--release, exit 0 in 191 minutes: the five DEFs byte for byte; 1.0.1 PASS (29), 1.1 OPEN (rtl, tool row), the grade and 1.3 PASS (30), 1.4 with the release bars PASS (31, nothing open); our own checks passed on all five
+     - +41.5, +37.8 (1.4)
+     - 0
+     - +15.7, +16.0 (1.4)
+     - 0
+     - 0
+     - 7,525, 7,525, 7,616, 7,679, 7,679

@@ -238,3 +238,51 @@ the changed design back from the DEF into a new database, whose pins then
 came in the DEF's order with the supply pins first, and the abstract listed
 them first. The stage now takes the new wiring into the edited database,
 which keeps release 1.3's order, and gives the same final DEF.
+
+lp-eco-own-2 ran them again on the layout built by the committed stage:
+every check passed, and the abstract is the same file as release 1.0.1's
+(check-lef-lp-eco). The power modes were not run again, because the make of
+our own checks takes the final files as they are; the final DEF is the same
+file as route-d's (sha256 e8000629...), so lp-eco-own-1's figures stand.
+
+DRC draws
+=========
+
+The deck runs on about 53 of the die's windows of 10 um in each draw. On the
+layout of route-d the default draw (eco14-2) and seeds 1 to 3 (eco14-drc-1 to
+eco14-drc-3, each ``--only drc --seed N`` with its own ``--out``) found 0
+markers beyond the rules that stock blocks break. Together they covered 114
+of the 266 windows outside the notch (43%), growing by 53, 29, 15 and 17.
+The shapes that changed lie in four windows, (10-20, 80-90), (10-20, 90-100),
+(20-30, 80-90) and (20-30, 90-100) um. Only (10-20, 90-100) um, which holds
+island 30 and the new reset and ID wiring beside it, was drawn (seeds 1 and
+3). The other three, with island 23 and most of the moved counter inputs,
+were not checked by the deck. The router's own check found no violation in
+the routing session (route-d), and the final stage's check of the whole
+design found none either (``final_drc.rpt`` is empty).
+
+The release run (release-6)
+===========================
+
+``make signoff LP_ECO_SIGNOFF_FLAGS=--release`` ran on a clean clone of
+commit 7faa869 with a fresh build folder and an empty home folder, with
+nothing else running on the machine, and exited 0 after 191 minutes. It
+rebuilt every stage of the five releases byte for byte: release 1.0.1's
+routed DEF ca1b7255..., release 1.1's d7f90f7b... (the release 1.1 stage now
+shares its netlist procedures with release 1.4's), the grade's 812a0a97...,
+release 1.3's d70e1668... and release 1.4's e8000629..., that of route-d.
+Release 1.4's stage found the rebuilt release 1.3 DEF to be the released one.
+All five abstracts were the same file, and every equivalence proof passed.
+
+* release 1.0.1: SIGNOFF PASS (29 checks);
+* release 1.1: SIGNOFF OPEN (30 checks passed, the rtl check open on its
+  ``tool:`` row);
+* release 1.2: SIGNOFF PASS (30 checks);
+* release 1.3: SIGNOFF PASS (30 checks);
+* release 1.4 with the release bars: SIGNOFF PASS (31 checks, lock and
+  record compared, nothing open), with the figures of eco14-2.
+
+Every check of our own passed on every release, release 1.4's idle and shift
+power were 2.44 mW and 7.77 mW, and ``check-lp-eco-start-fail`` and
+``check-lp-eco-masks-fail`` passed, each by seeing its check fail on its bad
+input.

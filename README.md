@@ -10,7 +10,7 @@ The picture is the routed macro of release 1.0.1 (219.9 x 124.2 um, supply strap
 
 Five releases are built from this checkout. Releases 1.0.1 and 1.1 share one routed layout; release 1.2 is a second grade and release 1.3 a new base, each with a layout of its own; release 1.4 is release 1.3's layout with new metal on M1 to M4.
 
-**Release 1.4** (`segura_tq_lp_eco`) is a metal-only ECO on the routed database of release 1.3. A write of any value to MALFORMED or DROPPED clears that counter, a clear on the same edge as an event wins, and ID reads 0x5E67_0003; UNITS_DONE and every result and cycle count are release 1.3's (`doc/interface.rst`). The RTL and bench changes are patches in `eco/` on top of release 1.3's, and the stage (`lowpower/segura_tq_lp_eco.mk`, `flow/eco_release_1_4.tcl`, `scripts/eco_wires.py`) first checks the rebuilt release 1.3 DEF against the released one's sha256, then builds the logic from six spare cells (two OAI22, three inverters, a NOR2 in the two islands beside the register file), moves the 33 gate inputs where `rst` enters the counters to the new reset nets, removes only the wiring below V4 that served the pins that moved, and routes the new connections on M1 to M4 with every other net held (`runs/eco_release_1_4.rst`). No cell is added, removed, moved or resized, and every shape on V4 to M9, every cell, pin and supply wire is release 1.3's (`make lp-eco-masks`: 17 nets changed, shapes changed on M1 to M4 and V1 to V3 only); the comparison was seen failing on a net ripped up whole (masks-fail-1) and the start check on a changed DEF (start-fail-1). The equivalence checker proves the final netlist equal to the patched RTL (eco14-eq-1). Its sign-off run eco14-2 (layout of commit 27a7228, route-d) passed every check with the frozen table (cells added, removed, moved and resized 0, base layers kept, V4 to M9 held): setup +37.8 ps at SS, hold +16.0 ps at FF, 54.0 mW, idle 2.44 mW and shift 7.77 mW (lp-eco-own-1), coverage 100% and 100%, mutants 29 of 30 and 18 of 20, the three planted faults caught. Its views pass the Liberty and abutment checks, and its abstract is the same file as release 1.0.1's. The release is signed off by `signoff/segura_tq_lp_eco.toml`.
+**Release 1.4** (`segura_tq_lp_eco`) is a metal-only ECO on the routed database of release 1.3. A write of any value to MALFORMED or DROPPED clears that counter, a clear on the same edge as an event wins, and ID reads 0x5E67_0003; UNITS_DONE and every result and cycle count are release 1.3's (`doc/interface.rst`). The RTL and bench changes are patches in `eco/` on top of release 1.3's, and the stage (`lowpower/segura_tq_lp_eco.mk`, `flow/eco_release_1_4.tcl`, `scripts/eco_wires.py`) first checks the rebuilt release 1.3 DEF against the released one's sha256, then builds the logic from six spare cells (two OAI22, three inverters, a NOR2 in the two islands beside the register file), moves the 33 gate inputs where `rst` enters the counters to the new reset nets, removes only the wiring below V4 that served the pins that moved, and routes the new connections on M1 to M4 with every other net held (`runs/eco_release_1_4.rst`). No cell is added, removed, moved or resized, and every shape on V4 to M9, every cell, pin and supply wire is release 1.3's (`make lp-eco-masks`: 17 nets changed, shapes changed on M1 to M4 and V1 to V3 only); the comparison was seen failing on a net ripped up whole (masks-fail-1) and the start check on a changed DEF (start-fail-1). The equivalence checker proves the final netlist equal to the patched RTL (eco14-eq-1). Its sign-off run eco14-2 (layout of commit 27a7228, route-d) passed every check with the frozen table (cells added, removed, moved and resized 0, base layers kept, V4 to M9 held): setup +37.8 ps at SS, hold +16.0 ps at FF, 54.0 mW, idle 2.44 mW and shift 7.77 mW (lp-eco-own-1), coverage 100% and 100%, mutants 29 of 30 and 18 of 20, the three planted faults caught. Its views pass the Liberty and abutment checks, and its abstract is the same file as release 1.0.1's. Release-6 (below) rebuilt it byte for byte on a clean checkout, and its configuration with the release bars ended in SIGNOFF PASS (31 checks, nothing open).
 
 **Release 1.3** adds `segura_tq_lp`, the lane of release 1.1 (lane id in the header, ID 0x5E67_0002, the same results cycle for cycle) implemented from synthesis at 1.0 GHz for low power, in the outline, pins, floorplan, macro placement and grid of release 1.0.1: its LEF abstract is the same file as 1.0.1's (`make check-lef-lp`). One RTL patch on top of release 1.1's (`eco/release_1_3_rtl.patch`) gives every SRAM and regfile clock pin its own clock gate, enabled by that port's access, and puts sixteen clock gates on register banks that seldom load; release 1.1's bench runs on it unchanged. The clock-tree stage hangs each macro gate where release 1.0.1 hangs the macro's clock buffer, and a spares stage adds 533 spare cells in 41 islands after global placement (`lowpower/segura_tq_lp.mk`, `runs/low_power.rst`). Its sign-off run lp-full-2 (layout of commit 4dda1e3, lp-3) ended in **SIGNOFF PASS** (29 checks): setup +37.8 ps at SS, hold +16.0 ps at FF, no SLVT cell, **54.0 mW** in the workload run at SS (goal at most 72 mW; release 1.1: 86.3 mW), of which 27.9 mW less on the macros' clock pins and 4.4 mW less in the logic. The power-mode script gives 2.4 mW for an idle lane (at most 5 mW; release 1.1: 19.5 mW) and 7.8 mW for scan shift (at most 10.0 mW). Every check of our own passes on it (lp-own-2). **Release 1.3 is signed off**: release-5, `make signoff` on a clean checkout of commit 1fa394b, rebuilt it byte for byte (DEF d70e1668, that of lp-3), and its configuration with the release bars on that build (lp-release) ended in **SIGNOFF PASS** (30 checks, lock and record compared, nothing open); every check of our own passed on the same build (lp-own-3). The release is signed off by `signoff/segura_tq_lp.toml`.
 
@@ -20,7 +20,7 @@ Five releases are built from this checkout. Releases 1.0.1 and 1.1 share one rou
 
 **Release 1.0.1** is signed off. `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of commit 9048034 (release-2) rebuilt every stage from synthesis to GDS, byte for byte the routed layout of release 1.0, and ended in **SIGNOFF PASS** (29 checks, lock and record compared), with every check of our own passing. It differs from 1.0 only in its functional Liberty models, whose `core_rst_n` arcs now agree with flat timing (`runs/handoff_views.rst`), and in a make rule for the pictures.
 
-All four are built by one `make signoff` from a clean checkout. Release-5 ran it on commit 1fa394b: every stage of the four releases came out byte for byte (release 1.0.1 ca1b7255, release 1.1 d7f90f7b, the grade 812a0a97 and release 1.3 d70e1668), the four abstracts were the same file, release 1.1 ended in SIGNOFF OPEN (rtl, its `tool:` row) and the grade in SIGNOFF PASS, every check of our own passed on each, release 1.0.1's sign-off run, stopped by the kernel for memory, ended in SIGNOFF PASS (29 checks, lock and record compared) when run again alone on the same build, and release 1.3 is signed off by its release bars run on that build (see the open list). Release-4 ran it on commit df79109 in 137 minutes: releases 1.0.1 and 1.1 came out byte for byte as in release-2 and eco-full and ended in SIGNOFF PASS and SIGNOFF OPEN (the rtl check alone) as before, the grade came out byte for byte as grade-4 and ended in SIGNOFF PASS, the three abstracts were the same file, and every check of our own passed on all three, so `make signoff` exited 0 (`runs/grade_1100.rst`). CI (`make ci`) passed on the same commit in 8 minutes (10 steps). Before it, release-3 ran it for the first two on commit 8bcbbb0: release 1.0.1 came out byte for byte as in release-2 and ended in SIGNOFF PASS, release 1.1 came out byte for byte as in eco-full and ended in SIGNOFF OPEN with the rtl check alone open, the equivalence proof of release 1.1 passed, the abstracts of the two releases were the same file, and every check of our own passed on both, so `make signoff` exited 0 (`runs/eco_release_1_1.rst`). CI (`make ci`) passed on the same commit in 11 minutes.
+All five are built by one `make signoff` from a clean checkout. **Release-6** ran it alone on the machine on a clean clone of commit 7faa869, with a fresh build folder and an empty home folder, as `make signoff LP_ECO_SIGNOFF_FLAGS=--release`, and it exited 0 after 191 minutes: every stage of the five releases came out byte for byte (release 1.0.1 ca1b7255, release 1.1 d7f90f7b, the grade 812a0a97, release 1.3 d70e1668 and release 1.4 e8000629, that of route-d), the five abstracts were the same file, the five netlists were proved equal to their RTL, release 1.0.1 ended in SIGNOFF PASS (29 checks), release 1.1 in SIGNOFF OPEN (rtl, its `tool:` row), the grade and release 1.3 in SIGNOFF PASS (30 checks each), and release 1.4 with the release bars in **SIGNOFF PASS** (31 checks, lock and record compared, nothing open); every check of our own passed on each, and the start and mask checks of release 1.4 were seen failing on their bad inputs. **Release 1.4 is signed off** by `signoff/segura_tq_lp_eco.toml`. Release-5 ran it on commit 1fa394b for the first four: every stage came out byte for byte, release 1.1 ended in SIGNOFF OPEN (rtl, its `tool:` row) and the grade in SIGNOFF PASS, every check of our own passed on each, release 1.0.1's sign-off run, stopped by the kernel for memory, ended in SIGNOFF PASS (29 checks, lock and record compared) when run again alone on the same build, and release 1.3 is signed off by its release bars run on that build. Release-4 ran it on commit df79109 in 137 minutes: releases 1.0.1 and 1.1 came out byte for byte as in release-2 and eco-full and ended in SIGNOFF PASS and SIGNOFF OPEN (the rtl check alone) as before, the grade came out byte for byte as grade-4 and ended in SIGNOFF PASS, the three abstracts were the same file, and every check of our own passed on all three, so `make signoff` exited 0 (`runs/grade_1100.rst`). CI (`make ci`) passed on the same commit in 8 minutes (10 steps). Before it, release-3 ran it for the first two on commit 8bcbbb0: release 1.0.1 came out byte for byte as in release-2 and ended in SIGNOFF PASS, release 1.1 came out byte for byte as in eco-full and ended in SIGNOFF OPEN with the rtl check alone open, the equivalence proof of release 1.1 passed, the abstracts of the two releases were the same file, and every check of our own passed on both, so `make signoff` exited 0 (`runs/eco_release_1_1.rst`). CI (`make ci`) passed on the same commit in 11 minutes.
 
 The hand-off views (GDS, LEF abstract, netlists, Liberty and SPEF at SS, TT and FF, SDC of each mode) of the five releases are built by `make views` into `build/segura_tq/views/`, `build/segura_tq_eco/views/`, `build/segura_tq_1100/views/`, `build/segura_tq_lp/views/` and `build/segura_tq_lp_eco/views/` and described in `doc/integration.rst`, which also says how to choose a release and how software tells them apart. The LEF abstracts of releases 1.1 to 1.4 are the same file as that of 1.0.1, and the views of releases 1.3 and 1.4 include the list of spare cells, with those that release 1.4 uses marked.
 
@@ -29,11 +29,10 @@ The RTL in `rtl/` is frozen at the content of release 1.0 (commit f357b20 and th
 Open:
 
 - Release 1.1: the sign-off command's rtl check (`tool:` row above, `tb/pending`).
-- DRC ran on the windows of 10 um that the sign-off command draws. For release 1.0.1, seven draws (the default and seeds 1 to 6) covered 148 of the 266 windows outside the notch (56%) with no marker; release 1.1 ran the default draw only; for the grade, four draws (the default and seeds 1 to 3) covered 119 of the 266 windows (45%) with no marker; for release 1.3, six draws (the default and seeds 1 to 5) covered 133 of the 266 windows (50%) with no marker. The rest of the die was not checked by the deck (`runs/release.rst`, `runs/grade_1100.rst`, `runs/low_power.rst`).
+- DRC ran on the windows of 10 um that the sign-off command draws. For release 1.0.1, seven draws (the default and seeds 1 to 6) covered 148 of the 266 windows outside the notch (56%) with no marker; release 1.1 ran the default draw only; for the grade, four draws (the default and seeds 1 to 3) covered 119 of the 266 windows (45%) with no marker; for release 1.3, six draws (the default and seeds 1 to 5) covered 133 of the 266 windows (50%) with no marker; for release 1.4, four draws (the default and seeds 1 to 3) covered 114 of the 266 windows (43%) with no marker, and of the four windows that hold its changed shapes only one (10-20, 90-100 um) was drawn. The rest of the die was not checked by the deck (`runs/release.rst`, `runs/grade_1100.rst`, `runs/low_power.rst`, `runs/eco_release_1_4.rst`).
 - Every figure that rests on the SRAM and regfile views is an estimate, because the kit's views are typical only. In the table these are power, IR drop and the macro paths. The worst setup and hold paths do not pass through a macro.
 - The testbench simulates one lane, as the sign-off command requires, so the second lane of release 1.1's lane id run is traffic on the feed bus only (`tb/README.rst`). The grade runs the same bench.
 - The grade's worst path, in the quantizer's product, has +28.0 ps at sign-off; no useful skew or tree change was needed or tried.
-- Release-5 (`make signoff` of all four on a clean checkout of 1fa394b) did not end cleanly: the machine ran out of memory while a CI run and release 1.3's release bars run shared it, release 1.0.1's sign-off run was stopped by the kernel and ran again alone on the same build, and the make was stopped at its own sign-off run of release 1.3, which the release bars run had already made on that build (`runs/low_power.rst`). A clean `make signoff` of all four in one go with nothing beside it is still to be recorded.
 - Release 1.3: one mutant of the sign-off command's draw survives (a level buffer's macro gate enable stuck at 1), because an open macro gate changes only power and the bench is release 1.1's; the figure is 29 of 30 against release 1.1's 30 of 30. `check-macro-gates` catches it. Nine else arms of the gated register banks are reached only in scan shift and are excluded from coverage with that reason.
 - Release 1.3: its function is held to release 1.1's by the bench, bit-exact on every candidate with the same cycle counts, and not by a proof: the equivalence checker compares macros at their pins, where the gated clocks differ by design (eq-11). Each of its netlists is proved equal to its own RTL.
 - Release 1.3's macro saving rests on the macro views, which charge every clock edge; a real memory's deselected clock power is lower, so that part of the saving is an upper bound.
@@ -43,7 +42,7 @@ Open:
 
 ## Targets and results
 
-Figures name the run that made them (see `runs/README.rst`). full-4 is the whole sign-off run on the layout of 5935864, which release-1 (444d082) and release-2 (9048034) rebuilt unchanged; own-4 is the checks of our own on that layout, and release-2 ran them again with the same figures. eco-full is the sign-off run of release 1.1 and eco-own its checks of our own. grade-full-3 is the sign-off run of the 1.1 GHz grade on the layout of 2432638 (grade-4) and grade-own-4 its checks of our own; the grade's limits are those of the specification with the core clock at 1.1 GHz. lp-full-2 is the sign-off run of the low-power base on the layout of 4dda1e3 (lp-3), lp-own-2 its checks of our own and the power-mode script, and lp-cov-2 its coverage check with the listed exclusions; lp-release, the release bars run on the clean build of release-5 (the same layout), gave the same figures.
+Figures name the run that made them (see `runs/README.rst`). full-4 is the whole sign-off run on the layout of 5935864, which release-1 (444d082) and release-2 (9048034) rebuilt unchanged; own-4 is the checks of our own on that layout, and release-2 ran them again with the same figures. eco-full is the sign-off run of release 1.1 and eco-own its checks of our own. grade-full-3 is the sign-off run of the 1.1 GHz grade on the layout of 2432638 (grade-4) and grade-own-4 its checks of our own; the grade's limits are those of the specification with the core clock at 1.1 GHz. lp-full-2 is the sign-off run of the low-power base on the layout of 4dda1e3 (lp-3), lp-own-2 its checks of our own and the power-mode script, and lp-cov-2 its coverage check with the listed exclusions; lp-release, the release bars run on the clean build of release-5 (the same layout), gave the same figures. eco14-2 is the sign-off run of release 1.4 on the layout of route-d (commit 27a7228 and later, final DEF e8000629), lp-eco-own-1 and lp-eco-own-2 its checks of our own; release-6's run of it with the release bars on the clean build of 7faa869 (the same DEF) gave the same figures.
 
 | target (specification) | limit | release 1.0.1 | release 1.1 | release 1.2, 1.1 GHz grade | release 1.3, low-power base | release 1.4, metal-only ECO | runs |
 |---|---|---|---|---|---|---|---|
@@ -64,9 +63,9 @@ Figures name the run that made them (see `runs/README.rst`). full-4 is the whole
 | static IR drop per rail at SS | <= 2% (1% for the macro's own grid) | 0.54% VDD, 0.80% VSS (estimate) | the same (estimate) | 0.59% VDD, 0.88% VSS with the SRAM powers scaled to 1.1 GHz (estimate) | 0.44% VDD, 0.80% VSS (estimate) | 0.44% VDD, 0.80% VSS (estimate) | full-4, eco-full, grade-full-3, lp-full-2, eco14-2 |
 | SLVT share of cells | <= 35% | 0% | 0% | 0% (18.4% LVT) | 0% (15.8% LVT) | 0% (15.8% LVT) | own-4, eco-own, grade-own-4, lp-own-2, lp-eco-own-2 |
 | scan | 8 chains, full scan | 8 chains of 1,120 to 1,121 flops, shift simulated through all | the same | 8 chains of 1,120 to 1,121 flops, shift simulated through all | 8 chains of 1,125 to 1,126 flops with the 41 spare flops, shift simulated through all | 8 chains of 1,125 to 1,126 flops, shift simulated through all | own-4, eco-own, grade-own-4, lp-own-2, eco14-2 |
-| power at SS, workload run | (reported) | 86.3 mW, of which 73.0 mW in the macros (estimate); idle 19.5 mW, shift 10.0 mW (estimates) | 86.3 mW, 73.0 mW in the macros (estimate) | 94.9 mW at 1.1 GHz, of which 80.2 mW in the macros; idle 21.3 mW, shift 10.3 mW (estimates) | 54.0 mW, of which 45.1 mW in the macros (38.0 of them the specified macro powers); idle 2.4 mW, shift 7.8 mW (estimates; goals 72, 5 and 10.0 mW) | 54.0 mW; idle 2.4 mW, shift 7.8 mW (estimates; goals 72, 5 and 10.0 mW) | full-4, own-4, eco-full, grade-full-3, grade-4, lp-full-2, lp-own-2, eco14-2, lp-eco-own-2 |
+| power at SS, workload run | (reported) | 86.3 mW, of which 73.0 mW in the macros (estimate); idle 19.5 mW, shift 10.0 mW (estimates) | 86.3 mW, 73.0 mW in the macros (estimate) | 94.9 mW at 1.1 GHz, of which 80.2 mW in the macros; idle 21.3 mW, shift 10.3 mW (estimates) | 54.0 mW, of which 45.1 mW in the macros (38.0 of them the specified macro powers); idle 2.4 mW, shift 7.8 mW (estimates; goals 72, 5 and 10.0 mW) | 54.0 mW; idle 2.4 mW, shift 7.8 mW (estimates; goals 72, 5 and 10.0 mW) | full-4, own-4, eco-full, grade-full-3, grade-4, lp-full-2, lp-own-2, eco14-2, lp-eco-own-1 |
 | outline | L-shaped, wider than tall | 219.9 x 124.2 um die, 55.0 x 41.6 um notch | the same, LEF abstract the same file | the same, LEF abstract the same file | the same, LEF abstract the same file | the same, LEF abstract the same file | full-4, eco-own, grade-own-4, lp-own-2, lp-eco-own-2 |
-| DRC and LVS | clean | 0 router markers, drc and lvs pass | the same | 0 router markers, drc and lvs pass | 0 router markers, drc (default draw) and lvs pass | 0 router markers, drc (default draw) and lvs pass | full-4, eco-full, grade-full-3, lp-full-2, eco14-2 |
+| DRC and LVS | clean | 0 router markers, drc and lvs pass | the same | 0 router markers, drc and lvs pass | 0 router markers, drc (default draw) and lvs pass | 0 router markers, drc (default draw and seeds 1 to 3, 114 of 266 windows) and lvs pass | full-4, eco-full, grade-full-3, lp-full-2, eco14-2, eco14-drc-1 to -3 |
 | coverage of the RTL | 90% lines and branches | 100% and 100% (six listed exclusions) | 100% and 100% (patched RTL and bench) | 100% and 100% (release 1.1's bench) | 100% and 100% (release 1.1's bench; 99.1% of branches before nine listed exclusions of gated else arms) | 100% and 100% (patched bench, the nine exclusions of release 1.3) | full-4, eco-full, grade-full-3, lp-full-2, lp-cov-2, eco14-2 |
 | mutants caught | 85% and 70% | 100% and 90% | 100% and 90% | 100% and 90% | 96.7% and 90% (a macro gate's enable stuck at 1 survives the bench; check-macro-gates catches it) | 96.7% and 90% (the same survivor as release 1.3; check-macro-gates catches it) | full-4, eco-full, grade-full-3, lp-full-2, eco14-2 |
 | Liberty port slacks against extracted timing | within 10 ps | within 8.4 ps on all 3,645 port paths of both modes at SS, TT and FF (`core_rst_n` within 0.02 ps) | within 8.5 ps on all 3,645 | within 5.1 ps on all 3,645 | within 7.6 ps on all 3,645 | within 7.6 ps on all 3,645 | release-2, eco-own, grade-own-4, lp-own-2, lp-eco-own-2 |
