@@ -640,3 +640,12 @@ full-4, eco-full and grade-full-3, written by the sign-off command's
      - 0
      - 0
      - 7,525, 7,525, 7,616, 7,679, 7,679
+   * - ci-4
+     - 7faa869, clean checkout, empty home folder
+     - make ci: 19 passed, 0 failed, 19 minutes, after release-6
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured

@@ -115,7 +115,7 @@ make pictures        # the unit and clock-tree pictures of the specification
 
 Release 1.0.1 is what `rtl/`, `tb/`, `constraints/` and `flow/` build. Release 1.1 is built on its routed database from the patches in `eco/` and `flow/eco_release_1_1.tcl`, into `build/segura_tq_eco/`, and is signed off by `signoff/segura_tq_eco.toml`. Release 1.2, the 1.1 GHz grade, is built from release 1.1's patched sources by the same flow scripts in a second make with the settings of `grade/segura_tq_1100.mk`, into `build/segura_tq_1100/`, and is signed off by `signoff/segura_tq_1100.toml`. Release 1.3, the low-power base, is built the same way from release 1.1's sources with `eco/release_1_3_rtl.patch` applied, with the settings of `lowpower/segura_tq_lp.mk` and the spares stage, into `build/segura_tq_lp/`, and is signed off by `signoff/segura_tq_lp.toml`. Release 1.4 is built on release 1.3's routed database from `eco/release_1_4_rtl.patch` and `eco/release_1_4_tests.patch` and the stage of `lowpower/segura_tq_lp_eco.mk`, into `build/segura_tq_lp_eco/`, and is signed off by `signoff/segura_tq_lp_eco.toml`.
 
-`make ci` runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.0.1 and its lock, design and bench checks on releases 1.1 to 1.4, and for release 1.0.1, the grade and the low-power base each the flow through placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, open supplies, and the floorplan, spare and scan targets), equivalence of the last netlist with its RTL (release 1.1's for the grade, its own for the low-power base), and the sign-off command's early run on the placed design. The low-power base's lane then routes release 1.3, makes release 1.4 on it, proves release 1.4's final netlist equal to its patched RTL and sees the start check stop on a changed DEF. The coverage and mutants of releases 1.1 to 1.4, the mask comparison seen failing and release 1.4's checks of our own run only in `make signoff`, to keep CI near its 20 minutes. The steps run in four lanes side by side, and CI ends with a line that counts the steps that passed and failed. On a clean checkout of 479c50e with an empty home folder it took 8 minutes, 15 passed and 0 failed (ci-1).
+`make ci` runs the sign-off command's lock, design, bench, coverage and mutant checks on release 1.0.1 and its lock, design and bench checks on releases 1.1 to 1.4, and for release 1.0.1, the grade and the low-power base each the flow through placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, open supplies, and the floorplan, spare and scan targets), equivalence of the last netlist with its RTL (release 1.1's for the grade, its own for the low-power base), and the sign-off command's early run on the placed design. The low-power base's lane then routes release 1.3, makes release 1.4 on it, proves release 1.4's final netlist equal to its patched RTL and sees the start check stop on a changed DEF. The coverage and mutants of releases 1.1 to 1.4, the mask comparison seen failing and release 1.4's checks of our own run only in `make signoff`, to keep CI near its 20 minutes. The steps run in four lanes side by side, and CI ends with a line that counts the steps that passed and failed. On a clean checkout of 7faa869 with an empty home folder it took 19 minutes, 19 passed and 0 failed (ci-4).
 
 ## Layout of the repository
 
