@@ -1,6 +1,6 @@
 # Patched sources: copies of the released RTL, bench, model and cases
 #
-# Releases 1.1, 1.3 and 1.4 each read a copy of their own under their
+# Releases 1.1, 1.3, 1.4 and 1.5 each read a copy of their own under their
 # results folder, patched in order. rtl/ and the released bench stay as they
 # are.
 
@@ -27,11 +27,20 @@ LP_ECO_PATCHES := $(LP_PATCHES) eco/release_1_4_rtl.patch eco/release_1_4_tests.
 LP_ECO_RTL := $(sort $(patsubst rtl/%,$(LP_ECO_SRC)/rtl/%,$(wildcard rtl/*.sv)))
 LP_ECO_SOURCES := $(LP_ECO_SRC)/.patched
 
-.PHONY: eco-sources lp-sources lp-eco-sources ci-eco-signoff
+# release 1.5 has release 1.4's function and bench, so its patches
+COMPACT := segura_tq_compact
+COMPACT_RESULTS := $(BUILD)/$(COMPACT)
+COMPACT_SRC := $(COMPACT_RESULTS)/src
+COMPACT_PATCHES := $(LP_ECO_PATCHES)
+COMPACT_RTL := $(sort $(patsubst rtl/%,$(COMPACT_SRC)/rtl/%,$(wildcard rtl/*.sv)))
+COMPACT_SOURCES := $(COMPACT_SRC)/.patched
+
+.PHONY: eco-sources lp-sources lp-eco-sources compact-sources ci-eco-signoff
 
 eco-sources: $(ECO_SOURCES)
 lp-sources: $(LP_SOURCES)
 lp-eco-sources: $(LP_ECO_SOURCES)
+compact-sources: $(COMPACT_SOURCES)
 
 # A copy is patched in a folder of its own and renamed into place, so a
 # patch that fails leaves the old copy as it was. The old copy is moved aside
@@ -66,6 +75,7 @@ endef
 $(eval $(call patched_copy,$(ECO_SRC),$(ECO_RESULTS),$(ECO_PATCHES),$(ECO_RTL)))
 $(eval $(call patched_copy,$(LP_SRC),$(LP_RESULTS),$(LP_PATCHES),$(LP_RTL)))
 $(eval $(call patched_copy,$(LP_ECO_SRC),$(LP_ECO_RESULTS),$(LP_ECO_PATCHES),$(LP_ECO_RTL)))
+$(eval $(call patched_copy,$(COMPACT_SRC),$(COMPACT_RESULTS),$(COMPACT_PATCHES),$(COMPACT_RTL)))
 
 # Sign-off checks of the patched RTL and bench in CI
 # Coverage and mutants of release 1.1 take about 7 minutes, which would take
