@@ -33,6 +33,12 @@ PLACE_DENSITY ?= 0.62
 # 1 repairs slew, capacitance and fanout after the routed hold repair
 ROUTED_DESIGN_RULES ?=
 export ROUTED_DESIGN_RULES
+# x of the first feed pin, um, where a derivative's west region moves the
+# feed column (flow/pins.tcl)
+FEED_COLUMN_X ?=
+ifneq ($(FEED_COLUMN_X),)
+export FEED_COLUMN_X
+endif
 # 1 adds islands of spare cells after global placement (flow/spares.tcl),
 # which the scan chains then take in
 SPARE_CELLS ?=
@@ -106,16 +112,20 @@ $(RESULTS)/synth.v: $(RESULTS)/synth.v.sha256
 
 # Layout stages
 # Each stage reads the previous stage's database and writes its own, with a
-# DEF where another tool reads the result.
+# DEF where another tool reads the result. A derivative in another outline
+# gives a stage a script of its own (STAGE_SCRIPTS=floorplan:flow/other.tcl).
+STAGE_SCRIPTS ?=
+stage_script = $(or $(patsubst $(1):%,%,$(filter $(1):%,$(STAGE_SCRIPTS))),flow/$(1).tcl)
+
 define layout_stage
 $(RESULTS)/$(1).odb.sha256: STAMP_SETTINGS = $(strip $(VT) $(NUM_THREADS) $(PLACE_DENSITY) $(ROUTED_DESIGN_RULES) \
-    $(SPARE_CELLS))
-$(RESULTS)/$(1).odb.sha256: $(2) flow/$(1).tcl $(FLOW_COMMON)
+    $(SPARE_CELLS) $(FEED_COLUMN_X))
+$(RESULTS)/$(1).odb.sha256: $(2) $(call stage_script,$(1)) $(FLOW_COMMON)
 
 $(RESULTS)/$(1).odb $(3) &: $(RESULTS)/$(1).odb.sha256
 	@mkdir -p $(REPORTS) $(LOGS)
 	@date +%s > $(LOGS)/$(1).start
-	$$(call run_layout,flow/$(1).tcl,$(LOGS)/$(1).log)
+	$$(call run_layout,$(call stage_script,$(1)),$(LOGS)/$(1).log)
 	@echo "$(1) $$$$(( $$$$(date +%s) - $$$$(cat $(LOGS)/$(1).start) )) s" | tee $(REPORTS)/$(1).time
 endef
 
@@ -313,7 +323,10 @@ $(VIEWS)/$(DESIGN).gds: $(RESULTS)/final.gds
 
 # Checks after global placement
 # Constraints, macros and supply nets on the stitched global placement, then
-# the floorplan and scan targets on the floorplan and the placed design.
+# the floorplan and scan targets on the floorplan and the placed design. A
+# derivative whose site sets the outline gives the site's limits instead of
+# the utilization target (FLOORPLAN_CHECK_FLAGS).
+FLOORPLAN_CHECK_FLAGS ?=
 $(RESULTS)/checks.ok: $(RESULTS)/scan_stitch.odb $(RESULTS)/power.def $(RESULTS)/placed.def \
         flow/checks.tcl scripts/check_floorplan.py $(FLOW_COMMON) $(SDC_SHIFT)
 	@mkdir -p $(REPORTS) $(LOGS)
@@ -322,7 +335,8 @@ $(RESULTS)/checks.ok: $(RESULTS)/scan_stitch.odb $(RESULTS)/power.def $(RESULTS)
 	CHECK_STAGE=scan_stitch CHECK_MODE=shift CHECK_SDC=$(SDC_SHIFT) $(call run_layout,flow/checks.tcl,$(LOGS)/checks_shift.log)
 	@grep -h "^checks:" $(LOGS)/checks_shift.log
 	python3 scripts/check_floorplan.py --platform $(PLATFORM_DIR) --vt $(VT) --flow flow \
-	    --floorplan $(RESULTS)/power.def --placed $(RESULTS)/placed.def $(if $(SPARE_CELLS),--spares) | tee $(REPORTS)/check_floorplan.txt; \
+	    --floorplan $(RESULTS)/power.def --placed $(RESULTS)/placed.def $(if $(SPARE_CELLS),--spares) \
+	    $(FLOORPLAN_CHECK_FLAGS) | tee $(REPORTS)/check_floorplan.txt; \
 	    exit $${PIPESTATUS[0]}
 	touch $@
 
@@ -340,29 +354,32 @@ early: $(RESULTS)/placed.def
 ci-flow: checks equivalence early
 
 # CI runs every step, even after a failure, and ends with one count. The
-# steps run in four lanes side by side, each lane in its order: the sign-off
-# command's source and bench checks of the five designs, the flow of release
-# 1.0.1 through placement, that of the 1.1 GHz grade, and that of the
-# low-power base followed by the metal-only change of release 1.4 on its
-# routed database, with the equivalence of its netlist. Release 1.1 shares
-# release 1.0.1's placement. The patched sources that the lanes read are made first. Each step's output goes to its
+# steps run in five lanes side by side, each lane in its order: the sign-off
+# command's source and bench checks of the six designs, the flow of release
+# 1.0.1 through placement, that of the 1.1 GHz grade, that of the low-power
+# base followed by the metal-only change of release 1.4 on its routed
+# database, with the equivalence of its netlist, and the flow of the compact
+# derivative through placement. Release 1.1 shares release 1.0.1's placement. The patched sources that the lanes read are made first. Each step's output goes to its
 # log, which is printed when all end.
-CI_LANES := ci-signoff,ci-eco-signoff,ci-grade-signoff,ci-lp-signoff,ci-lp-eco-signoff checks,equivalence,early \
+CI_LANES := ci-signoff,ci-eco-signoff,ci-grade-signoff,ci-lp-signoff,ci-lp-eco-signoff,ci-compact-signoff \
+    checks,equivalence,early \
     grade-checks,grade-equivalence,grade-early \
-    lp-checks,lp-equivalence,lp-early,lp-eco-equivalence,check-lp-eco-start-fail
+    lp-checks,lp-equivalence,lp-early,lp-eco-equivalence,check-lp-eco-start-fail \
+    compact-checks,compact-equivalence,compact-early
+CI_SOURCES := eco-sources,lp-sources,lp-eco-sources,compact-sources
 CI_LOGS := $(BUILD)/ci
 
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
-	@for lane in eco-sources,lp-sources,lp-eco-sources $(CI_LANES); do \
+	@for lane in $(CI_SOURCES) $(CI_LANES); do \
 	    ( for step in $${lane//,/ }; do \
 	        if $(MAKE) --no-print-directory $$step > $(CI_LOGS)/$$step.log 2>&1; then \
 	            echo passed > $(CI_LOGS)/$$step.status; else echo failed > $(CI_LOGS)/$$step.status; fi; \
 	    done ) & \
-	    if [ $$lane = eco-sources,lp-sources,lp-eco-sources ]; then wait; fi; \
+	    if [ $$lane = $(CI_SOURCES) ]; then wait; fi; \
 	done; wait
 	@passed=0; failed=0; \
-	for step in eco-sources lp-sources lp-eco-sources $(subst $(comma), ,$(CI_LANES)); do \
+	for step in $(subst $(comma), ,$(CI_SOURCES) $(CI_LANES)); do \
 	    cat $(CI_LOGS)/$$step.log; \
 	    status=$$(cat $(CI_LOGS)/$$step.status 2>/dev/null || echo failed); \
 	    echo "ci: $$step $$status"; \
@@ -378,16 +395,17 @@ ci-signoff:
 # GDS, the ECO of release 1.1 on its routed database, every stage of the
 # 1.1 GHz grade (release 1.2) and of the low-power base (release 1.3) to the
 # GDS, the metal-only change of release 1.4 on release 1.3's routed database,
-# the views of all five, the sign-off command on each and the checks of our
-# own on each. A failure of one design's sign-off does not stop the others'.
+# every stage of the compact derivative (release 1.5) to the GDS, the views of
+# all six, the sign-off command on each and the checks of our own on each. A failure of one design's sign-off does not stop the others'.
 # SIGNOFF_FLAGS=--release applies the release bars to every release, and
-# LP_ECO_SIGNOFF_FLAGS=--release to release 1.4 alone, since release 1.1 stays
-# open on its tool row.
+# LP_ECO_SIGNOFF_FLAGS=--release and COMPACT_SIGNOFF_FLAGS=--release to
+# releases 1.4 and 1.5 alone, since release 1.1 stays open on its tool row.
 SIGNOFF_FLAGS ?=
 LP_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff:
-	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS) $(COMPACT_RESULTS)
 	$(MAKE) --no-print-directory all image pictures paths release-views
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory eco-views check-lef-eco eco-equivalence
@@ -397,6 +415,8 @@ signoff:
 	$(MAKE) --no-print-directory lp-views check-lef-lp lp-equivalence
 	$(MAKE) --no-print-directory release-1.4 lp-eco-picture
 	$(MAKE) --no-print-directory lp-eco-views check-lef-lp-eco lp-eco-equivalence
+	$(MAKE) --no-print-directory release-1.5 compact-picture
+	$(MAKE) --no-print-directory compact-views compact-equivalence compact-final-equivalence
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -408,6 +428,8 @@ signoff:
 	$(MAKE) --no-print-directory -k lp-own-checks || status=1; \
 	signoff run $(LP_ECO_SIGNOFF_CONFIG) $(LP_ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k lp-eco-own-checks check-lp-eco-start-fail check-lp-eco-masks-fail || status=1; \
+	signoff run $(COMPACT_SIGNOFF_CONFIG) $(COMPACT_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k compact-own-checks || status=1; \
 	exit $$status
 
 # Checks of our own
@@ -549,6 +571,7 @@ include eco/layout.mk
 include grade/segura_tq_1100.mk
 include lowpower/segura_tq_lp.mk
 include lowpower/segura_tq_lp_eco.mk
+include compact/segura_tq_compact.mk
 endif
 
 ECO_OUTPUTS := $(addprefix $(ECO_RESULTS)/,final.odb final.def final.v final.spef final.gds)
@@ -557,7 +580,7 @@ eco_make = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) SYNTH_RTL="$(ECO_
 .PHONY: eco-views eco-own-checks check-lef-eco
 
 views: release-views eco-views check-lef-eco grade-views check-lef-grade lp-views check-lef-lp lp-eco-views \
-    check-lef-lp-eco
+    check-lef-lp-eco compact-views
 
 eco-views: release-1.1
 	$(eco_make) release-views
@@ -582,4 +605,4 @@ check-lef-eco: release-views eco-views
 	$(call check_same_lef,check-lef-eco,$(ECO_RESULTS)/views/$(DESIGN).lef,release 1.1)
 
 clean:
-	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS) $(COMPACT_RESULTS)

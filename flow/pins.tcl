@@ -27,12 +27,13 @@ proc bus_bits {name} {
 # North and south, feed bus
 # Each feed_out pin takes exactly the x, layer and size of its feed_in twin, so
 # that stacked copies meet pin to pin. The column lies between the register
-# region and the residual buffer, over rows from top to bottom.
+# region and the residual buffer, over rows from top to bottom. A derivative
+# whose west region is narrower moves it (FEED_COLUMN_X).
 set feed_suffixes {}
 foreach bit [concat [bus_bits feed_in_data*] [bus_bits feed_in_tag*] feed_in_valid feed_in_last] {
     lappend feed_suffixes [string range $bit [string length feed_in_] end]
 }
-set feed_x0 18.012
+set feed_x0 [expr {[info exists ::env(FEED_COLUMN_X)] ? $::env(FEED_COLUMN_X) : 18.012}]
 set feed_pitch 0.192
 set feed_size {0.024 0.192}
 set x $feed_x0

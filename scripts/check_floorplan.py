@@ -206,7 +206,7 @@ def find_notch(design):
     raise ValueError("no placement blockage at the south-east corner: the notch is missing")
 
 
-def check_floorplan_stage(design, masters, notch):
+def check_floorplan_stage(design, masters, notch, site):
     dbu = design["dbu"]
     die = design["die"]
     width_um = (die[2] - die[0]) / dbu
@@ -215,7 +215,19 @@ def check_floorplan_stage(design, masters, notch):
     notch_height = (notch[3] - notch[1]) / dbu
     if not width_um > height_um:
         fail(f"outline {width_um:.2f} x {height_um:.2f} um is not wider than tall")
-    if not 0.2 <= notch_width / width_um <= 0.3 or not 0.27 <= notch_height / height_um <= 0.4:
+    shares = f"{100 * notch_width / width_um:.1f}% of the width and {100 * notch_height / height_um:.1f}% of the height"
+    if site:
+        # A site fixes the notch and bounds the box, so the shares only follow.
+        box = width_um * height_um
+        if box > site["area"] + 1e-6:
+            fail(f"outline {width_um:.3f} x {height_um:.3f} um is {box:.1f} um2, over the site's {site['area']:.0f} um2")
+        elif abs(notch_width - site["notch"][0]) > 0.0005 or abs(notch_height - site["notch"][1]) > 0.0005:
+            fail(f"notch {notch_width:.3f} x {notch_height:.3f} um, the site's is "
+                 f"{site['notch'][0]:.3f} x {site['notch'][1]:.3f} um")
+        else:
+            note(f"outline {width_um:.3f} x {height_um:.3f} um = {box:.1f} um2 within the site's {site['area']:.0f} um2, "
+                 f"notch {notch_width:.3f} x {notch_height:.3f} um ({shares})")
+    elif not 0.2 <= notch_width / width_um <= 0.3 or not 0.27 <= notch_height / height_um <= 0.4:
         fail(f"notch {notch_width:.2f} x {notch_height:.2f} um is not about a quarter of the width and a third of the height")
     else:
         note(f"outline {width_um:.2f} x {height_um:.2f} um, notch {notch_width:.2f} x {notch_height:.2f} um")
@@ -243,7 +255,9 @@ def check_floorplan_stage(design, masters, notch):
     utilization = 100.0 * (cell_area + macro_area) / l_area
     text = (f"utilization {utilization:.1f}% of the L ({l_area:.0f} um2): cells {cell_area:.0f} um2, "
             f"macros {macro_area:.0f} um2")
-    if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
+    if site:
+        note(f"{text}, reported only, since the site sets the outline")
+    elif abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"{text}, target {TARGET_UTILIZATION:.0f}%")
     else:
         note(text)
@@ -690,7 +704,13 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan with its grid")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--spares", action="store_true", help="check the islands of spare cells too")
+    parser.add_argument("--site-area", type=float, help="largest bounding box of a site that sets the outline, um2")
+    parser.add_argument("--notch", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the site's notch, um, exactly")
     args = parser.parse_args()
+    if (args.site_area is None) != (args.notch is None):
+        parser.error("--site-area and --notch go together")
+    site = {"area": args.site_area, "notch": args.notch} if args.site_area else None
 
     masters = {}
     lef_dir = os.path.join(args.platform, "lef")
@@ -701,7 +721,7 @@ def main():
 
     floorplan = read_def(args.floorplan)
     notch = find_notch(floorplan)
-    check_floorplan_stage(floorplan, masters, notch)
+    check_floorplan_stage(floorplan, masters, notch, site)
 
     placed = read_def(args.placed)
     if placed["die"] != floorplan["die"] or find_notch(placed) != notch:
