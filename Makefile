@@ -396,13 +396,19 @@ ci-signoff:
 # 1.1 GHz grade (release 1.2) and of the low-power base (release 1.3) to the
 # GDS, the metal-only change of release 1.4 on release 1.3's routed database,
 # every stage of the compact derivative (release 1.5) to the GDS, the views of
-# all six, the sign-off command on each and the checks of our own on each. A failure of one design's sign-off does not stop the others'.
+# all six, the sign-off command on each and the checks of our own on each. A
+# failure of one design's sign-off does not stop the others'. The sign-off
+# runs go two at a time on SIGNOFF_CORES cores each, which shortens the run
+# by about an hour; each run's output is printed when its pair ends, and the
+# logs stay in build/signoff_logs.
 # SIGNOFF_FLAGS=--release applies the release bars to every release, and
 # LP_ECO_SIGNOFF_FLAGS=--release and COMPACT_SIGNOFF_FLAGS=--release to
 # releases 1.4 and 1.5 alone, since release 1.1 stays open on its tool row.
 SIGNOFF_FLAGS ?=
 LP_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_CORES ?= 7
+SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 signoff:
 	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS) $(COMPACT_RESULTS)
@@ -417,18 +423,26 @@ signoff:
 	$(MAKE) --no-print-directory lp-eco-views check-lef-lp-eco lp-eco-equivalence
 	$(MAKE) --no-print-directory release-1.5 compact-picture
 	$(MAKE) --no-print-directory compact-views compact-equivalence compact-final-equivalence
+	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	side_by_side() { \
+	    signoff run -j $(SIGNOFF_CORES) $$1 > $(SIGNOFF_LOGS)/$$3.log 2>&1 & first=$$!; \
+	    signoff run -j $(SIGNOFF_CORES) $$2 > $(SIGNOFF_LOGS)/$$4.log 2>&1 & second=$$!; \
+	    wait $$first; first_status=$$?; wait $$second; second_status=$$?; \
+	    cat $(SIGNOFF_LOGS)/$$3.log $(SIGNOFF_LOGS)/$$4.log; \
+	    [ $$first_status = 0 ] && [ $$second_status = 0 ]; \
+	}; \
+	side_by_side "$(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)" "$(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)" \
+	    release-1.0.1 release-1.1 || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	side_by_side "$(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)" "$(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)" \
+	    release-1.2 release-1.3 || status=1; \
 	$(MAKE) --no-print-directory -k grade-own-checks || status=1; \
-	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k lp-own-checks || status=1; \
-	signoff run $(LP_ECO_SIGNOFF_CONFIG) $(LP_ECO_SIGNOFF_FLAGS) || status=1; \
+	side_by_side "$(LP_ECO_SIGNOFF_CONFIG) $(LP_ECO_SIGNOFF_FLAGS)" "$(COMPACT_SIGNOFF_CONFIG) $(COMPACT_SIGNOFF_FLAGS)" \
+	    release-1.4 release-1.5 || status=1; \
 	$(MAKE) --no-print-directory -k lp-eco-own-checks check-lp-eco-start-fail check-lp-eco-masks-fail || status=1; \
-	signoff run $(COMPACT_SIGNOFF_CONFIG) $(COMPACT_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k compact-own-checks || status=1; \
 	exit $$status
 
