@@ -35,6 +35,24 @@ segura_tq_1100,timed_endpoints,38394
 segura_tq_1100,unit16_cycles_at_8,2933
 segura_tq_1100,unit32_cycles_at_8,21735
 segura_tq_1100,wire_length_um,335408
+segura_tq_compact,bench_macs_per_engine,8
+segura_tq_compact,bench_unit16_cycles,2933
+segura_tq_compact,bench_unit32_cycles,21735
+segura_tq_compact,cell_area_um2,7603.72
+segura_tq_compact,core_area_um2,22484.2
+segura_tq_compact,die_area_um2,23161.6
+segura_tq_compact,excepted_endpoints,160
+segura_tq_compact,exceptions,10
+segura_tq_compact,hold_slack_ns,0.016319
+segura_tq_compact,max_delays_ns,1
+segura_tq_compact,period_ns,1
+segura_tq_compact,power_mw,53.9832
+segura_tq_compact,setup_slack_ns,0.039166
+segura_tq_compact,synth_cells,46507
+segura_tq_compact,timed_endpoints,38534
+segura_tq_compact,unit16_cycles_at_8,2933
+segura_tq_compact,unit32_cycles_at_8,21735
+segura_tq_compact,wire_length_um,317789
 segura_tq_eco,bench_macs_per_engine,8
 segura_tq_eco,bench_unit16_cycles,2933
 segura_tq_eco,bench_unit32_cycles,21735
