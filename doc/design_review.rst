@@ -331,3 +331,82 @@ of them not a fault of the design.
        since the only net of address not 0 runs on M6 and is not tapped.
      - the bench's ID reads; the sign-off setup check on the read path
        (eco14-1, reg_rdata[0] at +321 ps at SS in the flow)
+
+The compact derivative
+======================
+
+The plan of release 1.5 (release 1.4's function in a site of at most
+23,200 um2 of bounding box with the same notch) was reviewed in the same
+way, with its area and dimensions, pins, boundary timing, clock, IR, power,
+scan, spares and run time recomputed. Each finding was fixed in the plan
+before the floorplan was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The height test counted only the 84 um stacks and their channel. At
+       about 210 x 110 um with the core margin, 16.4 um of rows are left
+       below the stacks across 131.6 um of macros and channels, about
+       2,160 um2 against about 3,980 um2 in release 1.3. The multiplier
+       arrays, row buffers and quantizer lanes placed there take 2,500 um2
+       or more before any density margin, so the engines would spill into
+       the pin channels away from their SRAMs.
+     - high
+     - Each region gets a budget of its units from the first synthesis at
+       about 70% local density, and width and height follow. The
+       reconstruction pair moves unstacked into the arm above the notch,
+       the west region shrinks to 22 um, and the pin channels keep release
+       1.3's 10.26 um. The box is 199.962 x 115.830 um with 28 um of rows
+       below the stacks (4,094 um2).
+     - the specification's region table from the first synthesis
+       (``scripts/unit_areas.py``); global route of the first compact
+       floorplan, one gcell edge over by one track, and its units picture
+       (compact-2)
+   * - C2
+     - A utilization floor of 65% fails on release 1.3's own count
+       (13,170 um2 of cells and macros in an L of 20,300 um2 is 64.9%), and
+       the specification's 54% would need about 27,600 um2 of box, which
+       the site cannot give. The plan changed the figure without saying so.
+     - medium
+     - The site is the limit (box at most 23,200 um2, the exact notch).
+       Utilization is reported, not targeted, and the specification says
+       that the site sets the outline.
+     - the die area goal of the locked limits; the floorplan check's site
+       box and notch, with utilization reported (65.1%, compact-2)
+   * - C3
+     - Keeping the strap pitch raises IR drop: the cells' power stays while
+       their rows shrink from 18,350 to about 14,300 um2, so current per row
+       area rises about 1.29 times. Release 1.3's 0.80% on VSS would become
+       about 1.04%, past the macro's own 1% share.
+     - medium
+     - IR is run on the first compact floorplan with the specified macro
+       powers before the strap pitch is set, and the pitch over the engine
+       rows shrinks if the drop passes 1%. It read 0.48% and 0.71%, so the
+       pitch stays and no strap takes tracks over the macros.
+     - the IR check of compact-2 on the first floorplan; the sign-off IR
+       check
+   * - C4
+     - The notch cannot stay about a quarter of the width and a third of
+       the height. The fixed 2,286 um2 notch is 9.85% of a 23,200 um2 box,
+       against 8.3% for a quarter by a third, so at 209 x 111 um it is 26.3%
+       of the width and 37.5% of the height, and the plan's targets did not
+       mention it.
+     - low
+     - The notch keeps its exact size, and the specification gives the
+       shares that the outline makes (27.5% and 35.9% at 199.962 x
+       115.830 um) and why they differ from the first site's.
+     - the floorplan check of the notch size against the site's; the
+       specification's section on the site
+
+The same reading found the pin counts (69 feed pins a side over the feed
+column, 68 east pins above the notch, 108 west pins), the port budgets, the
+feed latency, the abutment of two compact copies, the clock reach, the power
+goals, the scan chains and the spares sound. It did not check the run time
+of a sign-off of six releases, for which the plan had no time per level.

@@ -609,6 +609,68 @@ a rebuild of release 1.3, which it first checks against the released DEF,
 compares its abstract with release 1.0.1's. The record of its runs is
 ``runs/eco_release_1_4.rst``.
 
+Release 1.5: the compact derivative
+===================================
+
+Release 1.5 (``segura_tq_compact``) is the lane for the second encoder's
+lane site, an L whose bounding box is at most 23,200 um2 with the same
+54.972 x 41.580 um notch for the prediction buffer. Its function is release
+1.4's exactly: software sees ID 0x5E67_0003, counters that a write clears,
+and the same results cycle for cycle. It was implemented anew from synthesis
+in an outline of 199.962 x 115.830 um (23,161.6 um2).
+
+Choosing a release
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - site
+     - outline
+     - release
+   * - first encoder, 219.888 x 124.200 um
+     - the LEF of release 1.0.1
+     - 1.0.1, 1.1, 1.2, 1.3 or 1.4
+   * - second encoder, at most 23,200 um2
+     - the LEF of release 1.5
+     - 1.5
+
+The compact LEF is a new outline. Its SIZE, pin offsets on the north, south
+and west edges, obstructions and M9 straps differ from release 1.0.1's, so
+the two abstracts are not interchangeable, and a chip must not place one
+in the other's site. Within the second encoder's column every copy is the
+same layout, and copies abut as at the first site.
+
+What is the same
+----------------
+
+* Ports, their edges, order, layers and shapes, and the pitches of each
+  edge. North and south feed pins have the same x offsets within a copy.
+* Port budgets, the two-cycle feed latency and the abutment of two copies.
+* Clocks, resets, registers, the ID (0x5E67_0003) and the results.
+* The M9 supply straps at a pitch of 21.6 um from the west edge, so the
+  straps of abutted copies meet.
+* The views (GDS, LEF, Liberty at SS, TT and FF in both modes, netlists,
+  SPEF and SDC) and the list of spare cells.
+
+What differs
+------------
+
+* The outline: 199.962 x 115.830 um with the notch at x = 144.990 um.
+* The feed column: the 69 feed pins start at x = 5.772 um (18.012 um in
+  release 1.0.1), so the column of copies passes the bus 12.24 um further
+  west than at the first site.
+* The west pins lie around mid-height of the smaller outline, with
+  ``core_clk`` at y = 57.9 um.
+* The reconstruction buffers stand above the notch, so the arm above the
+  notch is obstructed on every layer like the rest of the L.
+
+``make release-1.5`` builds the release into ``build/segura_tq_compact/``,
+``make compact-views`` writes its views and ``make compact-own-checks`` runs
+the checks of our own on them. The record of its runs is
+``runs/compact.rst``.
+
 Known limits
 ============
 

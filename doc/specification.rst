@@ -1377,3 +1377,241 @@ marks them as used and the other 445 as free (the 82 tie cells aside).
    The change over release 1.3's layout: the six used spares (red), the new
    and tapped nets (cyan) and the nets that gave up counter inputs
    (yellow), on M1 to M4, made by ``make lp-eco-picture``.
+
+The compact derivative
+======================
+
+Release 1.5, ``segura_tq_compact``, is the lane for a second encoder, which
+gives each of its eight lanes less room beside its mode-decision block. Its
+function is release 1.4's exactly (ID 0x5E67_0003, the same results cycle for
+cycle), built from release 1.4's patched sources and bench, and implemented
+from synthesis at 1.0 GHz with release 1.3's macro clock gates, register bank
+gates and spare islands. Every target of this specification holds as for
+release 1.3, with two exceptions that the site sets and that are explained
+below: the outline and the starting utilization.
+
+The site
+--------
+
+The second encoder's lane site is an L whose bounding box is at most
+23,200 um2, 85% of the first site's 27,311 um2, wider than tall. Its notch
+at the south-east corner is exactly 54.972 x 41.580 um, the first site's,
+because the prediction buffer placed there is the same block.
+
+The site sets the outline, so two figures of the first site no longer hold.
+The starting utilization follows from the site and is reported, not
+targeted: the floorplan check reads 65.1% of the L after the scan swap,
+against 54% at the first site. A 54% start would need about 27,600 um2 of
+box, which the site cannot give. The notch keeps its size, so it is a larger
+share of the smaller outline. At 199.962 x 115.830 um it takes 27.5% of the
+width and 35.9% of the height, against 25.0% and 33.5% at the first site
+(9.9% of the box against 8.3% for a quarter by a third).
+
+Outline
+-------
+
+We derived the outline from the first synthesis of the patched sources
+(46,517 cells, 6,488 um2 of cells beside 6,039 um2 of macros), region by
+region. Each unit's cell area, counted by ``scripts/unit_areas.py``, was
+grown by 18% for the scan swap, the tree, the repairs and the spares (release
+1.3 grew from 6,365 um2 at synthesis to 7,679 um2 routed) and given rows at a
+local density of about 70%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 14 14 16
+
+   * - region
+     - units
+     - cells at synthesis (um2)
+     - rows needed at 70% (um2)
+     - rows given (um2)
+   * - west region and feed column, 20 um wide beside the residual buffer
+     - sequencer, registers, bridge, intake
+     - 720
+     - 1,214
+     - 1,712
+   * - rows below the SRAM row, 28 um high, and the forward channel
+     - forward engine
+     - 1,871
+     - 3,153
+     - 4,798
+   * - quantizer channel between the level buffers
+     - quantizer
+     - 964
+     - 1,625
+     - 736
+   * - rows under level 2 and the regfile pairs
+     - cost unit
+     - 834
+     - 1,406
+     - 1,019
+   * - inverse region, 29 um wide between pair I and the notch
+     - inverse engine
+     - 1,697
+     - 2,861
+     - 2,481
+   * - long arm above the notch, beside the reconstruction pair
+     - result unit, buffer control
+     - 394
+     - 664
+     - 2,289
+   * - all, with 9 um2 of gates of no unit
+     -
+     - 6,488
+     - 10,937
+     - 13,043
+
+The regions share their edges. The rows below the SRAM row have 1,645 um2
+more than the forward engine needs, which take the quantizer's 889 um2 and
+the cost unit's 387 um2 beyond their own regions, and the arm has room for
+the inverse engine's 380 um2 beyond its region. The rows total 13,043 um2
+against 10,937 um2 needed.
+
+Release 1.3's arrangement does not fit the site. Its SRAM row needs about
+209 um of width beside the notch, which at 23,200 um2 leaves about 110 um of
+height and only about 16 um of rows below the 84 um stacks. That is about
+2,200 um2 of rows, against about 4,000 um2 in release 1.3 and the forward
+engine's 3,153 um2 alone. So the compact floorplan takes work out of the
+SRAM row:
+
+* The reconstruction pair stands unstacked in the long arm above the notch,
+  beside the cost and result units that read it. An 84 um stack does not
+  fit there, since the arm is 72 um high inside the core. That takes 27 um
+  out of the row.
+* The west region shrinks from 34 um to 22 um. At the first site it held
+  the sequencer, registers, bridge and intake with room to spare, and here
+  their rows at 70% take 1,214 of its 1,712 um2.
+* The inverse engine, which sat in the arm at the first site, gets a region
+  of its own between pair I and the notch, 31 um wide.
+
+The width then follows from the row: 22 um of west region, 92 um of SRAM
+row with its channels, 31 um of inverse region and the 55 um notch make
+200 um, and the site gives 115.8 um of height. The stacks then end 30.2 um
+above the south edge, which leaves 28 um of rows below them. On the site and
+row grid the die is 199.962 x 115.830 um (3703 sites by 429 rows),
+23,161.6 um2.
+
+The placed units below show where placement put them. The forward engine
+fills the rows below the SRAM row from the west edge to the level buffers,
+the quantizer takes the forward channel and the top of the inverse region,
+the inverse engine spreads from its region under the reconstruction pair,
+and the cost unit sits below pair I, between the quantizer's level buffers
+and the inverse engine. Global routing overflowed on one gcell edge by one
+track, at the south-west corner where the forward engine's multipliers are
+densest (run compact-2).
+
+.. figure:: images/segura_tq_compact_units.png
+   :width: 100%
+
+   Units of the routed compact macro, made by ``make compact-picture`` on
+   the layout of compact-2.
+
+Macros
+------
+
+The SRAM row keeps release 1.3's order, orientation and gaps from the
+residual buffer to pair I. Facing pin edges share a 10.26 um channel, the
+width that release 1.3's channels needed for pin access, hold buffers and
+clock buffers. Stacks hang from the north core edge at 114.48 um, a multiple
+of 2.16 um, so the macros' M4 pins stay on tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - macro
+     - role
+     - x (um)
+     - y (um)
+     - pins face
+   * - ``u_intake.u_residual.u_ram``
+     - residual
+     - 22.356
+     - 30.480
+     - east
+   * - ``u_forward_engine.u_core.g_transpose[0..1]``
+     - pair F
+     - 49.356
+     - 80.880, 46.992
+     - west
+   * - ``u_buffers.g_level[0..1]``
+     - levels 0, 1
+     - 59.886
+     - 72.480, 30.192
+     - east
+   * - ``u_buffers.g_level[2]``
+     - level 2
+     - 86.886
+     - 72.480
+     - west
+   * - ``u_inverse_engine.u_core.g_transpose[0..1]``
+     - pair I
+     - 105.786
+     - 80.880, 46.992
+     - east
+   * - ``u_buffers.g_recon[0]``
+     - reconstruction 0
+     - 144.990
+     - 72.480
+     - east
+   * - ``u_buffers.g_recon[1]``
+     - reconstruction 1
+     - 171.990
+     - 72.480
+     - west
+
+Note that the row's x positions keep release 1.3's place on the site and M5
+track grids (x modulo 0.432 um). With the residual buffer at 22.032 um the
+router left 33 spacing errors at the regfiles' edge pins against their
+supply bars (run compact-1), and moved by 0.324 um it routed clean.
+
+The reconstruction pair starts at the notch's west edge with its pin edges
+facing across one channel, in which the cost unit and the result stream read
+it. The inverse engine's region west of it stays clear of macros.
+
+Pins
+----
+
+The ports keep release 1.3's edges, order, layers, shapes and pitches. The
+feed column moves with the narrower west region: its 69 pins start at x =
+5.772 um (18.012 um at the first site) at a pitch of 0.192 um on M5, north
+and south at the same offsets, and end 2.4 um short of the residual
+buffer's halo, over the west region's rows. ``core_clk`` is at mid-west
+(y = 57.9 um), ``fabric_clk`` and ``core_rst_n`` 2.4 um above and below it,
+the 87 AHB-Lite pins upward from 4.8 um above the middle and the scan and
+test pins downward from 4.8 um below it, on M4 at 0.48 um. The 68 east pins
+are centred on the arm above the notch at 0.48 um on M4.
+
+Power grid
+----------
+
+The grid is release 1.3's: M5, M6 and M7 straps every 5.4 um over the
+cells, M8 every 5.4 um, the macros' own M5 to M7 straps, and the M9 supply
+pins every 21.6 um from the west edge, so abutted copies meet.
+
+The same cell power now flows through about 22% less row area (13,000 um2
+against 16,700 um2 at the first site). If the drop scaled with the current
+per row area, release 1.3's worst drop on VSS (0.80%) would become about
+1.04%, past the macro's own 1% share, and the strap pitch over the engine
+rows would have to shrink by about a fifth. IR was therefore run on the
+first compact floorplan with the specification's macro powers before the
+pitch was set. It read 0.48% on VDD and 0.71% on VSS (3.04 and 4.49 mV,
+run compact-2), within the 1% share, so the pitch stays at release 1.3's
+and no strap takes M5 to M7 tracks from the routes over the macros. The
+estimate did not hold because the worst drop is local. In both layouts it
+lies at one of the clock tree's upper buffers (``clkbuf_2_2__f_core_clk``
+at the first site, ``clkbuf_1_0_0_core_clk`` beside the forward channel
+here), whose current is drawn from a few rows, and not in the engine rows
+whose density rose.
+
+Clock tree and spares
+---------------------
+
+The clock tree is built as at the first site, from the mid-west pin along
+the channels, with the macro clock pins on the register tree. The reach to
+the farthest sink is about 240 um (265 um at the first site), and the insertion delay reads 226 to
+276 ps at SS and 137 to 163 ps at FF, with a skew of 50 and 26 ps (run
+compact-2). The spare islands follow release 1.3's rules on the new
+floorplan: 40 islands of release 1.3's mix, 520 cells, 0.98% of the placed
+cells, none in a pin channel, the feed column or the notch.

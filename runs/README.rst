@@ -297,16 +297,6 @@ that decided something.
      - 0
      - 0
      - 7,616
-
-Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
-(logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),
-``hold_and_ir.rst`` (eco-0 to grid-2), ``handoff_views.rst`` (the views and
-their checks) and ``release.rst`` (full-4, own-4, release-1 and release-2) and
-``eco_release_1_1.rst`` (eco-1, eco-full, eco-own and release-3) and
-``grade_1100.rst`` (grade-1 to grade-4, grade-full-1 to grade-full-3,
-grade-own-4, grade-drc, eco-rtl-retry, release-4 and grade-release). ``signoff.csv`` holds the main figures of
-full-4, eco-full and grade-full-3, written by the sign-off command's
-``--record``; later runs are held to them within 2%.
    * - eco-power
      - layout of release 1.1 rebuilt from 4493b54
      - the power check of release 1.1 alone: 86.35 mW, grouped in runs/low_power.rst
@@ -649,3 +639,78 @@ full-4, eco-full and grade-full-3, written by the sign-off command's
      - not routed
      - not routed
      - not measured
+   * - compact-1
+     - fdaff23 and 05f5de0 with the residual buffer at 22.032 um
+     - release 1.5, routed: 33 router violations at two regfiles' edge pins, hold stage stopped on 3 shorts
+     - +19.7 (global route)
+     - 0
+     - +13.0 (global route)
+     - 5 edges, 1 track each
+     - 33
+     - not measured
+   * - compact-2
+     - 05f5de0
+     - release 1.5 to GDS, the row on release 1.3's M5 track offsets
+     - +30.2 (flow)
+     - 0
+     - +16.5 (flow)
+     - 1 edge, 1 track
+     - 0
+     - 7,604
+   * - compact-2-b2
+     - 05f5de0, another build folder
+     - release 1.5 to GDS again: the same final DEF byte for byte (dd9b7364)
+     - +30.2 (flow)
+     - 0
+     - +16.5 (flow)
+     - 1 edge, 1 track
+     - 0
+     - 7,604
+   * - compact-2-signoff
+     - layout of compact-2
+     - sign-off, 29 passed, failed only on the record (no row yet), 36 minutes, peak 6.3 GB
+     - +39.2
+     - 0
+     - +16.3
+     - 1 edge, 1 track
+     - 0
+     - 7,604
+   * - compact-own-1
+     - views of compact-2
+     - checks of our own: all passed (Liberty within 5.2 ps, abutment +477.7 / +86.4 ps, idle 2.42 mW, shift 7.72 mW)
+     - not timed
+     - not timed
+     - not timed
+     - 1 edge, 1 track
+     - 0
+     - 7,604
+   * - compact-3
+     - layout of compact-2, rebuilt from 05f5de0 (the same DEF)
+     - sign-off with --record: SIGNOFF PASS (29 passed; record written to signoff.csv), 41 minutes
+     - +39.2
+     - 0
+     - +16.3
+     - 1 edge, 1 track
+     - 0
+     - 7,604
+   * - compact-drc-1 to -3
+     - layout of compact-2
+     - --only drc with seeds 1, 2 and 3: 0 markers each; with the default draw 97 of the 220 windows outside the notch
+     - not timed
+     - not timed
+     - not timed
+     - 1 edge, 1 track
+     - 0
+     - 7,604
+
+Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
+(logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),
+``hold_and_ir.rst`` (eco-0 to grid-2), ``handoff_views.rst`` (the views and
+their checks) and ``release.rst`` (full-4, own-4, release-1 and release-2) and
+``eco_release_1_1.rst`` (eco-1, eco-full, eco-own and release-3) and
+``grade_1100.rst`` (grade-1 to grade-4, grade-full-1 to grade-full-3,
+grade-own-4, grade-drc, eco-rtl-retry, release-4 and grade-release),
+``low_power.rst`` (release 1.3), ``eco_release_1_4.rst`` (release 1.4) and
+``compact.rst`` (release 1.5). ``signoff.csv`` holds the main figures of
+each release, written by the sign-off command's ``--record``, and later
+runs are held to them within 2%.
