@@ -50,7 +50,10 @@ notch takes 27.5% of the width and 35.9% of the height. The grid is release
 The first floorplan was kept. Its first layout (compact-1) left 33 router
 violations at two regfiles' edge pins. Moving the SRAM row by 0.324 um onto
 release 1.3's place on the M5 track grid routed clean (compact-2), and the
-final DEF of that flow rebuilds byte for byte.
+final DEF of that flow rebuilds byte for byte. compact-3 signed it off
+(SIGNOFF PASS), and release-7, ``make signoff`` of all six releases from a
+clean checkout of de929e5, rebuilt every release byte for byte and gave release
+1.5 PASS (30) with the release bars in 211 minutes.
 
 .. figure:: images/segura_tq_compact.png
 

@@ -1414,8 +1414,8 @@ We derived the outline from the first synthesis of the patched sources
 (46,517 cells, 6,488 um2 of cells beside 6,039 um2 of macros), region by
 region. Each unit's cell area, counted by ``scripts/unit_areas.py``, was
 grown by 18% for the scan swap, the tree, the repairs and the spares (release
-1.3 grew from 6,365 um2 at synthesis to 7,679 um2 routed) and given rows at a
-local density of about 70%.
+1.3 grew from 6,505 um2 at synthesis, counted the same way, to 7,679 um2
+routed) and given rows at a local density of about 70%.
 
 .. list-table::
    :header-rows: 1
@@ -1590,10 +1590,10 @@ The grid is release 1.3's: M5, M6 and M7 straps every 5.4 um over the
 cells, M8 every 5.4 um, the macros' own M5 to M7 straps, and the M9 supply
 pins every 21.6 um from the west edge, so abutted copies meet.
 
-The same cell power now flows through about 22% less row area (13,000 um2
-against 16,700 um2 at the first site). If the drop scaled with the current
-per row area, release 1.3's worst drop on VSS (0.80%) would become about
-1.04%, past the macro's own 1% share, and the strap pitch over the engine
+The same cell power now flows through about 24% less row area (13,043 um2
+of rows against 17,177 um2 at the first site). If the drop scaled with the current
+per row area (1.32 times), release 1.3's worst drop on VSS (0.80%) would
+become about 1.05%, past the macro's own 1% share, and the strap pitch over the engine
 rows would have to shrink by about a fifth. IR was therefore run on the
 first compact floorplan with the specification's macro powers before the
 pitch was set. It read 0.48% on VDD and 0.71% on VSS (3.04 and 4.49 mV,
@@ -1610,8 +1610,8 @@ Clock tree and spares
 
 The clock tree is built as at the first site, from the mid-west pin along
 the channels, with the macro clock pins on the register tree. The reach to
-the farthest sink is about 240 um (265 um at the first site), and the insertion delay reads 226 to
-276 ps at SS and 137 to 163 ps at FF, with a skew of 50 and 26 ps (run
-compact-2). The spare islands follow release 1.3's rules on the new
+the farthest sink is about 240 um (265 um at the first site), and the
+insertion delay reads 226 to 276 ps at SS and 137 to 163 ps at FF, with a
+skew of 50 and 26 ps (run compact-own-1). The spare islands follow release 1.3's rules on the new
 floorplan: 40 islands of release 1.3's mix, 520 cells, 0.98% of the placed
 cells, none in a pin channel, the feed column or the notch.

@@ -702,6 +702,15 @@ that decided something.
      - 1 edge, 1 track
      - 0
      - 7,604
+   * - release-7
+     - de929e5, clean checkout (all six releases), alone on the machine
+     - make signoff LP_ECO_SIGNOFF_FLAGS=--release COMPACT_SIGNOFF_FLAGS=--release, exit 0 in 211 minutes, peak 35.5 GB in use: the six DEFs byte for byte; 1.0.1 PASS (29), 1.1 OPEN (rtl, tool row), the grade and 1.3 PASS (30), 1.4 PASS (31) and 1.5 PASS (30) with the release bars; both netlists of 1.5 equal to its RTL; our own checks passed on all six
+     - +41.5, +37.8 (1.4), +39.2 (1.5)
+     - 0
+     - +15.7, +16.0 (1.4), +16.3 (1.5)
+     - 0
+     - 0
+     - 7,525, 7,525, 7,616, 7,679, 7,679, 7,604
 
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),

@@ -20,6 +20,13 @@ feed column over its rows, and release 1.3's grid, settings, repairs and
 spare rules. The floorplan reported 61.7% of the L at synthesis and 65.1%
 after the scan swap (floorplan check).
 
+The placement density was set to 0.70 from the start, against release
+1.3's 0.62, because the cells fill more of the rows: 7,141 um2 after the
+scan swap in 13,043 um2 of rows (55%), against 7,158 um2 in 42% of release 1.3's
+17,177 um2. The congestion map at global route then showed one or a few
+gcell edges one track over (below), so no padding was added and no other
+density was tried.
+
 compact-1 placed with +60.9 ps at SS and reached global route with +19.7 ps
 of setup and +13.0 ps of hold, and 5 gcell edges over by one track each at
 the south-west corner, where the forward engine's multipliers are densest.
@@ -134,6 +141,18 @@ windows. The rest of the die was not checked by the deck.
 
 The placed netlist of compact-2 is proved equal to the patched RTL
 (``make compact-equivalence``, 111 s), and the command's early run on the
-placed design passed its five checks. Not run on this layout in these runs:
-the equivalence of the final netlist with the patched RTL (``make
-compact-final-equivalence``), which the release run makes.
+placed design passed its five checks. Release run
+===========
+
+release-7 ran ``make signoff LP_ECO_SIGNOFF_FLAGS=--release
+COMPACT_SIGNOFF_FLAGS=--release`` on a clean clone of de929e5 with a fresh
+build folder and an empty home folder, alone on the machine. It exited 0 in
+211 minutes, with at most 35.5 GB of memory in use. The six sign-off runs
+went two at a time on seven cores each. Every final DEF came out byte for
+byte as before: 1.0.1 ca1b7255, 1.1 d7f90f7b, the grade 812a0a97, 1.3
+d70e1668, 1.4 e8000629 and 1.5 dd9b7364 (compact-2's). The placed and final
+netlists of release 1.5 are proved equal to its patched RTL. Verdicts:
+1.0.1 PASS (29), 1.1 OPEN on its rtl tool row, the grade and 1.3 PASS (30),
+1.4 PASS (31) and 1.5 PASS (30) with the release bars (lock and record compared,
+nothing open). Every check of our own passed on all six, as did the start
+and mask checks of release 1.4.

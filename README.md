@@ -19,7 +19,7 @@ Release 1.5's routed layout (compact-2, made by `make release-1.5`). The SRAM ro
 
 ## Targets and results
 
-Figures are at SS unless marked, and the runs are listed in `runs/README.rst`. Each release's figures come from the layout of the commit in the first row, and release-6 rebuilt all five byte for byte from 7faa869.
+Figures are at SS unless marked, and the runs are listed in `runs/README.rst`. Each release's figures come from the layout of the commit in the first row, and release-7 rebuilt all six byte for byte from de929e5 in 211 minutes.
 
 | target | limit | 1.0.1 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | runs |
 |---|---|---|---|---|---|---|---|---|
@@ -35,13 +35,13 @@ Figures are at SS unless marked, and the runs are listed in `runs/README.rst`. E
 | DRC, LVS | clean | pass | pass | pass | pass | pass | pass | full-4, eco-full, grade-full-3, lp-full-2, eco14-2, compact-3 |
 | coverage lines, branches; mutants | 90%, 90%; 85%, 70% | 100%, 100%; 100%, 90% | the same | the same | 100%, 100%; 96.7%, 90% | as 1.3 | 100%, 100%; 96.7%, 90% | full-4, eco-full, grade-full-3, lp-cov-2, lp-full-2, eco14-2, compact-3 |
 | Liberty against extracted port slacks; abutment setup, hold at FF | within 10 ps; met | 8.4 ps; +447.3, +88.1 ps | 8.5 ps; the same | 5.1 ps; +325.5, +84.6 ps | 7.6 ps; +399.5, +100.2 ps | as 1.3 | 5.2 ps; +477.7, +86.4 ps | release-2, own-4, eco-own, grade-own-4, lp-own-2, lp-eco-own-2, compact-own-1 |
-| verdict | SIGNOFF PASS | PASS (29) | OPEN (rtl) | PASS (30) | PASS (30) | PASS (31) | PASS (29) | release-6, compact-3 |
+| verdict | SIGNOFF PASS | PASS (29) | OPEN (rtl) | PASS (30) | PASS (30) | PASS (31) | PASS (30) | release-6, release-7 |
 
 ## Sign-off status
 
 Releases 1.0.1, 1.2, 1.3 and 1.4 are signed off, and release 1.1 is not signed off by the command (verdict row above). Open items:
 
-- Release 1.5: signed off on its own run (compact-3), not yet in a `make signoff` of all six releases from a clean checkout.
+- Release 1.5: signed off (compact-3, and release-7 with the release bars).
 - Release 1.1: the rtl check stays open on its `tool:` row in `tb/pending`, and the proof of `make eco-equivalence` stands in for it.
 - DRC ran only on the 10 um windows that the sign-off command draws, and found no marker. The draws covered 148 of the 266 windows for 1.0.1, 119 for 1.2, 133 for 1.3 and 114 for 1.4 (one of the four that hold its changed shapes), and 1.1 ran the default draw only. The rest of the die was not checked.
 - Power, IR drop and the macro paths rest on the kit's typical-only SRAM and regfile views, so they are estimates. The worst setup and hold paths do not pass through a macro.
