@@ -711,6 +711,15 @@ that decided something.
      - 0
      - 0
      - 7,525, 7,525, 7,616, 7,679, 7,679, 7,604
+   * - ci-5
+     - d81b581, clean checkout, empty home folder
+     - make ci: 24 passed, 0 failed, 20 minutes, after release-7
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
 
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),
