@@ -206,7 +206,7 @@ def find_notch(design):
     raise ValueError("no placement blockage at the south-east corner: the notch is missing")
 
 
-def check_floorplan_stage(design, masters, notch, site):
+def check_floorplan_stage(design, masters, notch, site, target=None):
     dbu = design["dbu"]
     die = design["die"]
     width_um = (die[2] - die[0]) / dbu
@@ -255,12 +255,14 @@ def check_floorplan_stage(design, masters, notch, site):
     utilization = 100.0 * (cell_area + macro_area) / l_area
     text = (f"utilization {utilization:.1f}% of the L ({l_area:.0f} um2): cells {cell_area:.0f} um2, "
             f"macros {macro_area:.0f} um2")
-    if site:
+    if target is None and site:
         note(f"{text}, reported only, since the site sets the outline")
-    elif abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
-        fail(f"{text}, target {TARGET_UTILIZATION:.0f}%")
     else:
-        note(text)
+        goal = TARGET_UTILIZATION if target is None else target
+        if abs(utilization - goal) > UTILIZATION_TOLERANCE:
+            fail(f"{text}, target {goal:.0f}%")
+        else:
+            note(f"{text}, target {goal:.0f}%")
 
     in_notch = [row for row in rows if overlaps(row, notch)]
     if in_notch:
@@ -707,6 +709,9 @@ def main():
     parser.add_argument("--site-area", type=float, help="largest bounding box of a site that sets the outline, um2")
     parser.add_argument("--notch", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
                         help="the site's notch, um, exactly")
+    parser.add_argument("--utilization", type=float, metavar="PERCENT",
+                        help="the utilization that the specification states for a derivative whose site "
+                             "sets the outline, held within the same tolerance as the base's target")
     args = parser.parse_args()
     if (args.site_area is None) != (args.notch is None):
         parser.error("--site-area and --notch go together")
@@ -721,7 +726,7 @@ def main():
 
     floorplan = read_def(args.floorplan)
     notch = find_notch(floorplan)
-    check_floorplan_stage(floorplan, masters, notch, site)
+    check_floorplan_stage(floorplan, masters, notch, site, args.utilization)
 
     placed = read_def(args.placed)
     if placed["die"] != floorplan["die"] or find_notch(placed) != notch:
