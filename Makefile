@@ -354,19 +354,23 @@ early: $(RESULTS)/placed.def
 ci-flow: checks equivalence early
 
 # CI runs every step, even after a failure, and ends with one count. The
-# steps run in five lanes side by side, each lane in its order: the sign-off
-# command's source and bench checks of the six designs, the flow of release
+# steps run in six lanes side by side, each lane in its order: the sign-off
+# command's source and bench checks of the seven designs, the flow of release
 # 1.0.1 through placement, that of the 1.1 GHz grade, that of the low-power
 # base followed by the metal-only change of release 1.4 on its routed
-# database, with the equivalence of its netlist, and the flow of the compact
-# derivative through placement. Release 1.1 shares release 1.0.1's placement. The patched sources that the lanes read are made first. Each step's output goes to its
-# log, which is printed when all end.
-CI_LANES := ci-signoff,ci-eco-signoff,ci-grade-signoff,ci-lp-signoff,ci-lp-eco-signoff,ci-compact-signoff \
+# database, with the equivalence of its netlist, and the check of release
+# 1.6's pins against the low-power base's floorplan, then the flows of the
+# compact derivative and of the sixteen-MAC derivative through placement.
+# Release 1.1 shares release 1.0.1's placement. The patched sources that the
+# lanes read are made first. Each step's output goes to its log, which is
+# printed when all end.
+CI_LANES := ci-signoff,ci-eco-signoff,ci-grade-signoff,ci-lp-signoff,ci-lp-eco-signoff,ci-compact-signoff,ci-m16-signoff \
     checks,equivalence,early \
     grade-checks,grade-equivalence,grade-early \
-    lp-checks,lp-equivalence,lp-early,lp-eco-equivalence,check-lp-eco-start-fail \
-    compact-checks,compact-equivalence,compact-early
-CI_SOURCES := eco-sources,lp-sources,lp-eco-sources,compact-sources
+    lp-checks,lp-equivalence,lp-early,lp-eco-equivalence,check-lp-eco-start-fail,check-pins-m16 \
+    compact-checks,compact-equivalence,compact-early \
+    m16-checks,m16-equivalence,m16-early
+CI_SOURCES := eco-sources,lp-sources,lp-eco-sources,compact-sources,m16-sources
 CI_LOGS := $(BUILD)/ci
 
 ci:
@@ -395,23 +399,27 @@ ci-signoff:
 # GDS, the ECO of release 1.1 on its routed database, every stage of the
 # 1.1 GHz grade (release 1.2) and of the low-power base (release 1.3) to the
 # GDS, the metal-only change of release 1.4 on release 1.3's routed database,
-# every stage of the compact derivative (release 1.5) to the GDS, the views of
-# all six, the sign-off command on each and the checks of our own on each. A
-# failure of one design's sign-off does not stop the others'. The sign-off
-# runs go two at a time on SIGNOFF_CORES cores each, which shortens the run
-# by about an hour; each run's output is printed when its pair ends, and the
-# logs stay in build/signoff_logs.
+# every stage of the compact derivative (release 1.5) and of the sixteen-MAC
+# derivative (release 1.6) to the GDS, the views of all seven, the sign-off
+# command on each and the checks of our own on each. A failure of one
+# design's sign-off does not stop the others'. The first six sign-off runs go
+# two at a time on SIGNOFF_CORES cores each, which shortens the run by about
+# an hour, and release 1.6's, the largest, runs alone on twice as many; each
+# run's output is printed when it ends, and the logs stay in
+# build/signoff_logs.
 # SIGNOFF_FLAGS=--release applies the release bars to every release, and
-# LP_ECO_SIGNOFF_FLAGS=--release and COMPACT_SIGNOFF_FLAGS=--release to
-# releases 1.4 and 1.5 alone, since release 1.1 stays open on its tool row.
+# LP_ECO_SIGNOFF_FLAGS=--release, COMPACT_SIGNOFF_FLAGS=--release and
+# M16_SIGNOFF_FLAGS=--release to releases 1.4, 1.5 and 1.6 alone, since
+# release 1.1 stays open on its tool row.
 SIGNOFF_FLAGS ?=
 LP_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+M16_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CORES ?= 7
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 signoff:
-	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS) $(COMPACT_RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS) $(COMPACT_RESULTS) $(M16_RESULTS)
 	$(MAKE) --no-print-directory all image pictures paths release-views
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory eco-views check-lef-eco eco-equivalence
@@ -423,6 +431,8 @@ signoff:
 	$(MAKE) --no-print-directory lp-eco-views check-lef-lp-eco lp-eco-equivalence
 	$(MAKE) --no-print-directory release-1.5 compact-picture
 	$(MAKE) --no-print-directory compact-views compact-equivalence compact-final-equivalence
+	$(MAKE) --no-print-directory release-1.6 m16-picture
+	$(MAKE) --no-print-directory m16-views check-lef-m16 check-pins-m16 m16-equivalence m16-final-equivalence
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	side_by_side() { \
@@ -444,6 +454,10 @@ signoff:
 	    release-1.4 release-1.5 || status=1; \
 	$(MAKE) --no-print-directory -k lp-eco-own-checks check-lp-eco-start-fail check-lp-eco-masks-fail || status=1; \
 	$(MAKE) --no-print-directory -k compact-own-checks || status=1; \
+	signoff run -j $$(( 2 * $(SIGNOFF_CORES) )) $(M16_SIGNOFF_CONFIG) $(M16_SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_LOGS)/release-1.6.log 2>&1 || status=1; \
+	cat $(SIGNOFF_LOGS)/release-1.6.log; \
+	$(MAKE) --no-print-directory -k m16-own-checks || status=1; \
 	exit $$status
 
 # Checks of our own
@@ -586,6 +600,7 @@ include grade/segura_tq_1100.mk
 include lowpower/segura_tq_lp.mk
 include lowpower/segura_tq_lp_eco.mk
 include compact/segura_tq_compact.mk
+include m16/segura_tq_m16.mk
 endif
 
 ECO_OUTPUTS := $(addprefix $(ECO_RESULTS)/,final.odb final.def final.v final.spef final.gds)
@@ -594,7 +609,7 @@ eco_make = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) SYNTH_RTL="$(ECO_
 .PHONY: eco-views eco-own-checks check-lef-eco
 
 views: release-views eco-views check-lef-eco grade-views check-lef-grade lp-views check-lef-lp lp-eco-views \
-    check-lef-lp-eco compact-views
+    check-lef-lp-eco compact-views m16-views check-lef-m16
 
 eco-views: release-1.1
 	$(eco_make) release-views
@@ -619,4 +634,4 @@ check-lef-eco: release-views eco-views
 	$(call check_same_lef,check-lef-eco,$(ECO_RESULTS)/views/$(DESIGN).lef,release 1.1)
 
 clean:
-	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS) $(COMPACT_RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS) $(COMPACT_RESULTS) $(M16_RESULTS)
