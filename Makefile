@@ -466,10 +466,13 @@ signoff:
 # share and utilization, and the hand-off views against the routed macro.
 # They read the routed design unless given another netlist, DEF or SPEF.
 # A release whose RTL gates the macro clocks sets MACRO_GATE_CHECK=1, which
-# adds the check of those gates.
+# adds the check of those gates, and a release built with 16
+# multiply-accumulators sets TRANSFORM_STALL_CHECK=1, which adds the check of
+# the transform core's output FIFO under backpressure.
 MACRO_GATE_CHECK ?=
+TRANSFORM_STALL_CHECK ?=
 OWN_CHECKS := check-reset-x check-reset-x-netlist check-scan check-clock-tree check-cells check-liberty check-abutment \
-    $(if $(MACRO_GATE_CHECK),check-macro-gates)
+    $(if $(MACRO_GATE_CHECK),check-macro-gates) $(if $(TRANSFORM_STALL_CHECK),check-transform-stall)
 CHECKS_DIR := $(RESULTS)/own_checks
 CHECK_NETLIST ?= $(RESULTS)/final.v
 CHECK_DEF ?= $(RESULTS)/final.def
@@ -482,7 +485,7 @@ MACRO_GATE_BENCH := tests/gating/segura_macro_gate_tb.sv
 MACRO_GATE_RTL = $(filter %/segura_sram_256x64.sv %/segura_sram_256x128.sv %/segura_regfile_128x64.sv \
     %/segura_clock_gate.sv,$(SYNTH_RTL))
 
-.PHONY: own-checks $(OWN_CHECKS) check-macro-gates
+.PHONY: own-checks $(OWN_CHECKS) check-macro-gates check-transform-stall
 
 own-checks: $(OWN_CHECKS)
 
@@ -517,6 +520,21 @@ check-macro-gates: $(MACRO_GATE_RTL) $(SIM_MODELS) $(RTL_CELL_MODELS) $(MACRO_GA
 	    { cat $(CHECKS_DIR)/$@/fault.log; echo "FAIL $@: $(MACRO_GATE_FAULT) does not apply"; exit 1; })
 	@printf '%s\n' $(MACRO_GATE_SOURCES) $(SIM_MODELS) $(RTL_CELL_MODELS) $(MACRO_GATE_BENCH) > $(CHECKS_DIR)/$@/files.f
 	@$(call run_simulation,$(CHECKS_DIR)/$@/files.f,segura_macro_gate_tb,$(CHECKS_DIR)/$@/sim.log)
+	@python3 scripts/check_verdict.py --name $@ --log $(CHECKS_DIR)/$@/sim.log
+
+# Two copies of the transform core at 16 multiply-accumulators take the same
+# commands and words, one with its output always ready and one held off in
+# long and short stretches, and must give the same output stream. The locked
+# bench never fills the output FIFO past half its 16 entries, so this is the
+# test of the FIFO's depth, of the credits that guard it and of the throttle.
+TRANSFORM_STALL_BENCH := tests/stall/segura_transform_stall_tb.sv
+TRANSFORM_STALL_RTL = $(filter %/segura_transform_core.sv %/segura_kernel_rom.sv %/segura_regfile_128x64.sv \
+    %/segura_clock_gate.sv,$(SYNTH_RTL))
+
+check-transform-stall: $(TRANSFORM_STALL_RTL) $(SIM_MODELS) $(RTL_CELL_MODELS) $(TRANSFORM_STALL_BENCH)
+	@rm -rf $(CHECKS_DIR)/$@ && mkdir -p $(CHECKS_DIR)/$@
+	@printf '%s\n' $^ > $(CHECKS_DIR)/$@/files.f
+	@$(call run_simulation,$(CHECKS_DIR)/$@/files.f,segura_transform_stall_tb,$(CHECKS_DIR)/$@/sim.log)
 	@python3 scripts/check_verdict.py --name $@ --log $(CHECKS_DIR)/$@/sim.log
 
 # The trace gives each chain's length and inversion to the bench, which

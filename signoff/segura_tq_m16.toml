@@ -186,3 +186,22 @@ min = 0.010
 [[goal]]
 figure = "power_mw"
 max = 72.0
+
+# faults in the logic that only 16 multiply-accumulators use, on this
+# release's copy of the sources: the upper output pair's clip, the throttle
+# on a 4-point pass and the output FIFO's depth
+[[fault]]
+patch = "tests/faults/m16_clip_upper_swap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/m16_throttle_pass2.patch"
+fails = "bench"
+
+# The locked bench never fills the output FIFO past 8 of its 16 entries, so
+# it misses this fault (run m16-faults-1); the project's backpressure test of
+# the transform core at 16 catches it.
+[[fault]]
+patch = "tests/faults/m16_fifo_depth.patch"
+command = "make m16-check-transform-stall"
+says = "FAIL check-transform-stall"
