@@ -410,3 +410,83 @@ column, 68 east pins above the notch, 108 west pins), the port budgets, the
 feed latency, the abutment of two compact copies, the clock reach, the power
 goals, the scan chains and the spares sound. It did not check the run time
 of a sign-off of six releases, for which the plan had no time per level.
+
+The sixteen-MAC derivative
+==========================
+
+The plan of release 1.6 (release 1.4's function at 16 multiply-accumulators
+per engine, in the first site's outline, pins and abstract) was reviewed
+with its cycle counts, area, flop count, power and IR recomputed, and with
+back-to-back units followed through the buffers. Each finding was fixed in
+the plan before the floorplan was written, and each row names the run or
+test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Static IR under the engines. At 16 the logic's switching roughly
+       doubles while the engine rows grow by at most about 15%, so power
+       per row area rises about 1.74 times. If release 1.3's worst drop
+       (0.80% on VSS) came from the engine cells, it would reach about 1.4%
+       (8.8 mV) with release 1.3's M5 to M7 strap pitch, past the macro's
+       own 1% share (6.3 mV). A moved macro also leaves its rails and
+       straps where they were.
+     - high
+     - The M8 and M9 straps and the supply pins stay. IR is run on the
+       first floorplan with the 16-MAC workload's activity before the M5
+       to M7 pitch over the engines is set, and the grid is generated
+       around the macros where they now stand. It read 0.40% on VDD and
+       0.63% on VSS, with the worst points at clock tree buffers, so the
+       pitch stays and no strap is added over the engine-to-regfile
+       tracks. The integration notes give the supply current.
+     - the IR check of m16-1 on the first floorplan, and of m16-2; the
+       project's 1% share in the specification
+   * - S2
+     - The plan said that the release doubles throughput. The fill of 245
+       cycles stays and the 4-point passes stay at half rate, bound by the
+       two quantizer and dequantizer lanes that the specification fixes,
+       so the estimates were 10,983 and about 1,653 cycles (speed-ups of
+       1.98 and 1.77). The feed-bus load was taken from 2W + S, not from
+       the intervals.
+     - medium
+     - The goals are the specification's 27,000 and 3,400 cycles plus 5%
+       against the measured intervals times M/8 (at most 14,175 and 1,785
+       at 16). The bench measured 11,115 and 1,665 cycles, speed-ups of
+       1.96 and 1.76; the lanes stay as specified, and the feed-bus load
+       comes from the measured intervals.
+     - the locked bench on the patched RTL before any layout (16 of 16
+       runs); the throughput goals of the sign-off
+   * - S3
+     - The 54% starting utilization cannot hold in the fixed outline: the
+       engines add about 1,620 um2 of cells, so the start is about 61%
+       ((7,130 + 1,620 + 6,039) / 24,389), and a figure that is only
+       reported leaves the floorplan check holding nothing.
+     - medium
+     - The specification states 61% at the floorplan for release 1.6 with
+       its reason, and the floorplan check holds the placed design to it
+       within the base's 3 points, as it holds release 1.0.1 to 54%.
+     - the floorplan check on the m16 placement (61.8%, m16-1), seen
+       failing against 54%
+   * - S4
+     - The flop count left out the upper output pair: two reductions of
+       four partial sums and two round-and-clip stages per engine, about
+       460 flops, so about 1,750 more flops in all, and the clock tree and
+       chains grow more than planned.
+     - low
+     - The count is taken from the first synthesis at 16 (1,672 more
+       registers than release 1.3's synthesis, 10,688 scan flops in the
+       chains), and the shift-power and insertion estimates are made again
+       from it before the tree is built.
+     - the first synthesis at 16; the clock tree check (241 to 285 ps at
+       SS, skew 45 ps) and the shift power (9.75 mW) of m16-1
+
+The same reading found the schedule at 16, the 16x16 interval against its
+goal and the residual port sound. It did not estimate the run time of a
+sign-off of seven releases.

@@ -541,7 +541,7 @@ read 0 and ignore writes.
      - CAPS
      - RO
      - 0x0000_0008
-     - [4:0] ``MACS_PER_ENGINE``
+     - [4:0] ``MACS_PER_ENGINE``: 8, and 16 (0x0000_0010) in release 1.6
 
 STATUS is a live view, and it reads 0 after a core reset because both halves
 are then free and uncredited and no packet is active. The result stream is
@@ -571,7 +571,10 @@ Telling the releases apart
 
 ID changes with every change of function that software can see, and only
 then. The 1.1 GHz grade and the low-power base are implementations of
-release 1.1's function, so they read its ID.
+release 1.1's function, so they read its ID. The compact and sixteen-MAC
+derivatives have release 1.4's function and registers, so they read its ID.
+Results are the same bit for bit at 8 and 16 multiply-accumulators, and only
+the cycle counts differ, so software that needs the rate reads CAPS.
 
 .. list-table::
    :header-rows: 1
@@ -595,6 +598,12 @@ release 1.1's function, so they read its ID.
    * - 1.4
      - 0x5E67_0003
      - release 1.3 with MALFORMED and DROPPED cleared by a write
+   * - 1.5 (compact derivative)
+     - 0x5E67_0003
+     - release 1.4's function
+   * - 1.6 (sixteen-MAC derivative)
+     - 0x5E67_0003
+     - release 1.4's function and results in fewer cycles; CAPS reads 16
 
 Register writes and units
 -------------------------
