@@ -1615,3 +1615,280 @@ insertion delay reads 226 to 276 ps at SS and 137 to 163 ps at FF, with a
 skew of 50 and 26 ps (run compact-own-1). The spare islands follow release 1.3's rules on the new
 floorplan: 40 islands of release 1.3's mix, 520 cells, 0.98% of the placed
 cells, none in a pin channel, the feed column or the notch.
+
+The sixteen-MAC derivative
+==========================
+
+Release 1.6, ``segura_tq_m16``, is release 1.4's lane built with 16
+multiply-accumulators per engine, the most that this specification allows,
+for the first encoder's site. Its function and register map are release
+1.4's (ID 0x5E67_0003), and its results are the same bit for bit; only the
+cycle counts change, and CAPS reads 16. It is built from release 1.4's
+patched sources with one more patch that sets the top's
+``MACS_PER_ENGINE`` default to 16, and implemented from synthesis at
+1.0 GHz with release 1.3's macro clock gates, register bank gates and spare
+islands, in release 1.0.1's outline, notch, pins and supply pins, so that
+its abstract is release 1.0.1's file and it drops into the same site. Every
+target of this specification holds as for release 1.3, with the starting
+utilization that the fixed site gives at 16 (below).
+
+Cycle counts at 16
+------------------
+
+At M = 16 the engines produce four outputs a group, the kernel ROM gives a
+128-bit coefficient word, the upper output pair leaves a cycle after the
+lower one, and the output FIFO is 16 deep. A whole-block pass is then
+W = 4,096 and a split S = 2,560 cycles for 32x32 units, W = 512 and S = 320
+for 16x16, so the steady interval 2W + S is 10,752 and 1,344 cycles. The
+two quantizer and two dequantizer lanes and the single residual port stay
+as specified. On a 4-point pass two outputs of a group go to the same
+regfile of the transpose pair and the quantizer lanes take two values a
+cycle, so those passes run at half rate.
+
+The locked bench of release 1.4, run unchanged on the patched RTL at 16,
+passed all 16 of its runs and measured these intervals (sign-off bench
+check, run m16-1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - unit
+     - at 8 (release 1.4)
+     - at 16
+     - goal at 16
+     - speed-up
+   * - 32x32
+     - 21,735
+     - 11,115
+     - 14,175
+     - 1.96
+   * - 16x16
+     - 2,933
+     - 1,665
+     - 1,785
+     - 1.76
+
+The goals are this specification's 27,000 and 3,400 cycles at 8 plus 5%,
+scaled by M/8. The 32x32 interval is 363 cycles above 2W + S and the 16x16
+one 321 above, against 231 and 245 at 8: the fill stays, and the 4-point
+passes of the 16x16 splits add their half-rate cycles.
+
+Size and flops
+--------------
+
+The first synthesis at 16 gave 59,820 cells in 14,128 um2 with the macros,
+10,637 of them registers, against 47,227 cells and 8,965 registers for
+release 1.3 (``scripts/unit_areas.py`` on both netlists):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 17 17
+
+   * - unit
+     - cells at 8 (um2)
+     - cells at 16 (um2)
+     - rows needed at 70% (um2)
+     - rows given (um2)
+   * - sequencer, registers, bridge, intake (west region, 31.9 um wide)
+     - 721
+     - 720
+     - 1,214
+     - 3,890
+   * - forward engine (rows below the SRAM row and the forward channel)
+     - 1,875
+     - 2,703
+     - 4,557
+     - 3,962
+   * - quantizer (channel between the level buffers and under level 2)
+     - 967
+     - 980
+     - 1,651
+     - 1,485
+   * - cost unit
+     - 836
+     - 858
+     - 1,446
+     -
+   * - inverse engine (37 um of full-height rows east of pair I)
+     - 1,703
+     - 2,551
+     - 4,300
+     - 5,048
+   * - result unit and buffer control (arm above the notch)
+     - 395
+     - 388
+     - 654
+     - 2,784
+   * - all, with the gates of no unit
+     - 6,505
+     - 8,211
+     - 13,842
+     - 17,169
+
+Rows needed are the cells at synthesis grown by 18% for the scan swap, the
+tree, the repairs and the spares (the routed release grew by 16.8%) at 70%
+local density. Regions share their edges: the forward engine takes the
+south of the west region, and the quantizer and cost unit take rows of the
+west region, of the arm and under pair I. The forward engine's cells are
+1.44 times release 1.3's, and the inverse engine's 1.50 times. The
+specification's estimate of 18,109 cells per forward engine at 16 compares
+with 19,905 cells in this netlist's forward unit (13,784 at 8), which also
+counts the gates that the count gives the unit by its neighbours' votes.
+
+The registers grew by 1,672, near the 1,750 that the plan estimated with
+the upper output pair: products and accumulators of 16 more
+multiply-accumulators, the reductions and round-and-clip stages of the
+upper pair, the wider ROM word, the deeper FIFO and the 4-point throttle.
+After the scan swap 10,688 flops stand in the eight chains (1,336 each),
+against 9,006 in release 1.3. Shift power was estimated from the count
+before the tree was built: release 1.3's 7.77 mW times 10,688 / 9,006 gives
+9.2 mW, within the 10 mW limit. The routed release reads 9.75 mW, 6% above
+the estimate, which took release 1.3's shift power per flop; what makes up
+the difference was not analysed.
+The tree's sinks grow by 19%, which adds at most one buffer level, about
+10 ps, to release 1.3's insertion of 230 to 271 ps at SS; the routed tree
+reads 241 to 285 ps at SS and 141 to 169 ps at FF, with skews of 45 and
+28 ps (run m16-own-1).
+
+Utilization
+-----------
+
+The outline is release 1.0.1's, fixed by the site and its abstract. At 54%
+the L of 24,389 um2 holds about 7,130 um2 of cells beside the 6,039 um2 of
+macros, and the engines at 16 add about 1,620 um2, so the start is about
+61% ((7,130 + 1,620 + 6,039) / 24,389) and cannot be 54% in this outline.
+This specification therefore states 61% at the floorplan for release 1.6,
+and the floorplan check holds the placed design to it within the base's
+3 points, as it holds release 1.0.1 to 54%. The floorplan reads 61.8% after
+the scan swap (run m16-1), and the routed release fills 64.8% of the L.
+
+Floorplan
+---------
+
+Release 1.3's rows below the SRAM row hold the forward engine at 8, but its
+rows beside pair I do not hold the inverse engine at 16: the reconstruction
+pair stands between pair I and the arm. So the reconstruction pair, which
+the cost unit writes and the result stream reads, leaves the SRAM row for
+the arm above the notch, side by side from the notch's west edge with pin
+edges facing across one 10.26 um channel, 42 um tall so that the east pins
+below it stay free. Pair I's pin edge (east) then faces 37 um of
+full-height rows for the inverse engine. Every other macro keeps release
+1.3's x and orientation, so the regfiles' edge pins keep their place on the
+M5 track grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - macro
+     - role
+     - x (um)
+     - y (um)
+     - pins face
+   * - ``u_intake.u_residual.u_ram``
+     - residual
+     - 34.020
+     - 39.120
+     - east
+   * - ``u_forward_engine.u_core.g_transpose[0..1]``
+     - pair F
+     - 61.020
+     - 89.520, 55.632
+     - west
+   * - ``u_buffers.g_level[0..1]``
+     - levels 0, 1
+     - 71.550
+     - 81.120, 38.832
+     - east
+   * - ``u_buffers.g_level[2]``
+     - level 2
+     - 98.550
+     - 81.120
+     - west
+   * - ``u_inverse_engine.u_core.g_transpose[0..1]``
+     - pair I
+     - 117.450
+     - 89.520, 55.632
+     - east
+   * - ``u_buffers.g_recon[0]``
+     - reconstruction 0
+     - 164.916
+     - 81.120
+     - east
+   * - ``u_buffers.g_recon[1]``
+     - reconstruction 1
+     - 191.916
+     - 81.120
+     - west
+
+The pins are release 1.3's: the PINS section of the floorplan DEF,
+supply pins included, is release 1.3's line for line (``make
+check-pins-m16``). The placed units below follow the data flow: forward
+engine below the SRAM row and in the south of the west region, quantizer in
+the west region and at the top of the inverse region, cost unit under level
+2 and pair I, inverse engine east of pair I and under the reconstruction
+pair, result unit against the east pins. Global routing overflowed on 5
+gcell edges by one track each and detailed routing ended with no violation
+(run m16-1).
+
+.. figure:: images/segura_tq_m16_units.png
+   :width: 100%
+
+   Units of the routed sixteen-MAC macro, made by ``make m16-picture`` on
+   the layout of m16-1.
+
+Power grid and IR drop
+----------------------
+
+The logic's power roughly doubles while the engines' rows grow by about
+15%, so the drop under the engines could pass the macro's own 1% share at
+release 1.3's M5 to M7 strap pitch. The grid script is release 1.3's; it
+generates the rails and the macros' own straps around the macros where
+they now stand, and the M8 and M9 straps and the supply pins stay. IR was
+run with the 16-MAC workload's activity on the first floorplan before the
+pitch was set: 0.40% on VDD and 0.63% on VSS (2.49 and 3.98 mV at SS,
+run m16-1), within the 1% share. As in releases 1.3 and 1.5 the worst points
+are clock tree buffers (``clkbuf_0_core_clk`` by the clock pin and
+``clkbuf_6_1__f_core_clk`` in the west region), not the engine rows, so the
+pitch stays and no strap takes M5 to M7 tracks from the engine-to-regfile
+routes.
+
+Power and energy
+----------------
+
+The sign-off power check reads 59.56 mW for the workload run at SS, of
+which 46.19 mW are the macros (the specified 38 mW and their clock and pin
+energy from the typical views), against 54.01 mW for release 1.3 and the
+72 mW goal (run m16-1). The plan estimated about 62 mW. The lane does the
+same work in about half the time, so the energy of a unit falls:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - energy of a unit (power x interval)
+     - release 1.3
+     - release 1.6
+     - ratio
+   * - 32x32
+     - 1,174 nJ
+     - 662 nJ
+     - 0.56
+   * - 16x16
+     - 158 nJ
+     - 99 nJ
+     - 0.63
+
+An idle lane takes 2.57 mW and scan shift 9.75 mW, against 5 and 10 mW
+(run m16-own-1).
+
+Feed-bus load
+-------------
+
+A 16x16 unit takes 65 beats of the feed bus and a 32x32 unit 257. Eight
+lanes at the measured intervals load the bus to 8 x 65 / 1,665 = 31% with
+16x16 units and 8 x 257 / 11,115 = 18.5% with 32x32 units, against 18% and
+9.5% at 8. From a credit the sender has 2W cycles to deliver the next unit
+before the lane waits for it: 8,192 cycles for 32x32 and 1,024 for 16x16,
+half the time at 8.
