@@ -107,3 +107,21 @@ segura_tq_lp_eco,timed_endpoints,38536
 segura_tq_lp_eco,unit16_cycles_at_8,2933
 segura_tq_lp_eco,unit32_cycles_at_8,21735
 segura_tq_lp_eco,wire_length_um,350607
+segura_tq_m16,bench_macs_per_engine,16
+segura_tq_m16,bench_unit16_cycles,1665
+segura_tq_m16,bench_unit32_cycles,11115
+segura_tq_m16,cell_area_um2,9591.9
+segura_tq_m16,core_area_um2,26571.5
+segura_tq_m16,die_area_um2,27310.1
+segura_tq_m16,excepted_endpoints,160
+segura_tq_m16,exceptions,10
+segura_tq_m16,hold_slack_ns,0.016086
+segura_tq_m16,max_delays_ns,1
+segura_tq_m16,period_ns,1
+segura_tq_m16,power_mw,59.5598
+segura_tq_m16,setup_slack_ns,0.029659
+segura_tq_m16,synth_cells,59810
+segura_tq_m16,timed_endpoints,45248
+segura_tq_m16,unit16_cycles_at_8,3330
+segura_tq_m16,unit32_cycles_at_8,22230
+segura_tq_m16,wire_length_um,390711
