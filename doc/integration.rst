@@ -631,7 +631,7 @@ Choosing a release
      - release
    * - first encoder, 219.888 x 124.200 um
      - the LEF of release 1.0.1
-     - 1.0.1, 1.1, 1.2, 1.3 or 1.4
+     - 1.0.1, 1.1, 1.2, 1.3, 1.4 or 1.6
    * - second encoder, at most 23,200 um2
      - the LEF of release 1.5
      - 1.5
@@ -670,6 +670,84 @@ What differs
 ``make compact-views`` writes its views and ``make compact-own-checks`` runs
 the checks of our own on them. The record of its runs is
 ``runs/compact.rst``.
+
+Release 1.6: the sixteen-MAC derivative
+=======================================
+
+Release 1.6 (``segura_tq_m16``) is release 1.4's lane with 16
+multiply-accumulators per engine, for the first encoder's site. Software
+sees release 1.4's function and registers: ID 0x5E67_0003, counters that a
+write clears and the same results bit for bit. CAPS reads 16 (8 in every
+other release), which is how a driver tells the two rates apart. It was
+implemented anew from synthesis in release 1.0.1's outline, notch, pins and
+supply pins, and its LEF abstract is release 1.0.1's file (``make
+check-lef-m16``), so it drops into the first site in place of releases
+1.0.1 to 1.4, and all eight copies of a column are then release 1.6.
+
+Rate
+----
+
+The lane finishes units in about half the cycles (the locked bench at 16,
+runs bench16 and m16-2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - unit
+     - interval at 8
+     - interval at 16
+     - speed-up
+   * - 32x32
+     - 21,735 cycles
+     - 11,115 cycles
+     - 1.96
+   * - 16x16
+     - 2,933 cycles
+     - 1,665 cycles
+     - 1.76
+
+The 16x16 gain is smaller because the 4-point passes of its splits stay at
+half rate, bound by the two quantizer and dequantizer lanes.
+
+Feed bus
+--------
+
+Eight lanes at these intervals load the feed bus to about 31% with 16x16
+units (65 beats per 1,665 cycles a lane) and 18.5% with 32x32 units (257
+beats per 11,115 cycles), against 18% and 9.5% at 8. From a credit the sender has 2W cycles to
+deliver the next unit before the lane waits for it: 8,192 cycles for 32x32
+units and 1,024 for 16x16, half the time at 8. The bus, its protocol and the two-cycle feed latency
+are unchanged.
+
+Supply
+------
+
+The workload takes 59.56 mW at SS (runs m16-1-signoff and m16-2), 94.5 mA at 0.63 V a lane or
+about 0.76 A for a column of eight, against 54.01 mW and 85.7 mA for
+release 1.3. An idle lane takes 2.57 mW and scan shift 9.75 mW. The macro's
+own static IR drop is 0.40% on VDD and 0.63% on VSS (2.49 and 3.98 mV),
+within its 1% share, so the chip keeps 1.60% and 1.37% of the rail. The M9
+supply pins are release 1.0.1's. Every figure is an estimate on the typical
+SRAM and regfile views.
+
+What differs
+------------
+
+* Inside the outline the reconstruction buffers stand above the notch, and
+  the abstract obstructs every layer over the whole L as before, so nothing
+  changes for the chip's router.
+* The clock tree reaches 10,699 pins; insertion reads 241 to 285 ps at SS
+  and 141 to 169 ps at FF (run m16-own-1), within the 350 ps and 80 ps of
+  skew, and the port budgets count from the mean arrival at the registers
+  as before.
+* The Liberty models carry the release's own arcs, within 10 ps of its
+  extracted timing at SS, TT and FF, and two copies abut with the feed path
+  met at SS and FF (run m16-own-1).
+
+``make release-1.6`` builds the release into ``build/segura_tq_m16/``,
+``make m16-views`` writes its views and ``make m16-own-checks`` runs the
+checks of our own on them. The record of its runs is ``runs/m16.rst``.
 
 Known limits
 ============

@@ -3,21 +3,65 @@ Segura-TQ release notes
 =======================
 
 Segura-TQ is built in several releases from one checkout. Releases 1.0.1 to
-1.4 share the outline, pins and supply straps of release 1.0.1, and their LEF
-abstracts are the same file, so the chip can put any of them at the same array
-site. Release 1.5 has an outline of its own for a smaller site. One ``make
-signoff`` rebuilds all six from a clean checkout. ``make
+1.4 and 1.6 share the outline, pins and supply straps of release 1.0.1, and
+their LEF abstracts are the same file, so the chip can put any of them at the
+same array site. Release 1.5 has an outline of its own for a smaller site.
+One ``make signoff`` rebuilds all seven from a clean checkout. ``make
 views`` writes the hand-off views of each (GDS, LEF abstract, netlists,
 Liberty and SPEF at SS, TT and FF, and the SDC of each mode) into
 ``build/segura_tq/views/``, ``build/segura_tq_eco/views/``,
 ``build/segura_tq_1100/views/``, ``build/segura_tq_lp/views/``,
-``build/segura_tq_lp_eco/views/`` and ``build/segura_tq_compact/views/``. The integration notes describe the views,
+``build/segura_tq_lp_eco/views/``, ``build/segura_tq_compact/views/`` and
+``build/segura_tq_m16/views/``. The integration notes describe the views,
 how to choose a release and how software tells the releases apart.
 
 Every figure names the run that made it, as listed in the run table (Runs).
 Figures that rest on the SRAM and regfile views are estimates, because the
 kit's views are typical only. This applies to power, IR drop and the macro
 paths. The worst setup and hold paths do not pass through a macro.
+
+Release 1.6
+===========
+
+Release 1.6 (``segura_tq_m16``) is release 1.4's lane with 16
+multiply-accumulators per engine, for the first encoder's site. Its
+function, registers and results are release 1.4's (ID 0x5E67_0003), CAPS
+reads 16, and it finishes a 32x32 unit in 11,115 cycles and a 16x16 unit in
+1,665 (21,735 and 2,933 at 8). It is built from release 1.1's, 1.3's and
+1.4's patches and a release 1.6 patch that sets the top's default to 16,
+implemented from synthesis at 1.0 GHz with release 1.3's macro gates,
+register bank gates and spare islands, in release 1.0.1's outline, notch,
+pins and supply pins. Its LEF abstract is release 1.0.1's file (Segura-TQ
+integration notes, Release 1.6).
+
+How it was made
+---------------
+
+The locked release 1.4 bench passed all its runs on the patched sources at
+16 before any layout, within the throughput goals. ``m16/segura_tq_m16.mk``
+runs the base's flow in a second make into ``build/segura_tq_m16/`` with a
+macro script of its own (``flow/m16_macros.tcl``): the reconstruction pair
+moves to the arm above the notch, so pair I faces 37 um of full-height rows
+for the inverse engine, and every other macro keeps release 1.3's place.
+The floorplan check holds the 61% that the specification states for the
+fixed site at 16 (Segura-TQ specification, The sixteen-MAC derivative). The
+first floorplan met every target (m16-1): IR 0.40% and 0.63%, so release
+1.3's strap pitch stays, setup +29.7 ps at SS, hold +16.1 ps at FF, power
+59.56 mW against 72 mW, and every sign-off check but the record passed.
+m16-2, on the layout rebuilt from the committed flow, recorded the
+release's row and ended in SIGNOFF PASS (29 checks). DRC with the default
+draw and seeds 1 to 3 covered 137 of the 266 windows outside the notch with
+no judged marker; the rest of the die was not checked.
+
+Of three planted faults in logic that only 16 uses, the locked bench misses
+one: the output FIFO's pointers kept at three bits, which matters only past
+8 of its 16 entries. A backpressure test of our own
+(``check-transform-stall``) catches it and is the fault's catch in the
+sign-off configuration.
+
+.. figure:: images/segura_tq_m16.png
+
+   The routed sixteen-MAC macro (m16-1), made by ``make release-1.6``.
 
 Release 1.5
 ===========

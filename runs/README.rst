@@ -720,6 +720,78 @@ that decided something.
      - not routed
      - not routed
      - not measured
+   * - bench16
+     - 471e3af
+     - locked release 1.4 bench on the patched sources at 16 (--only bench): 16 of 16 runs passed, 11,115 and 1,665 cycles
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - m16-1
+     - cc49f3e
+     - release 1.6 to GDS, the reconstruction pair in the arm above the notch
+     - +26.3 (flow)
+     - 0
+     - +16.3 (flow)
+     - 5 edges, 1 track each
+     - 0
+     - 9,592
+   * - m16-1-signoff
+     - layout of m16-1
+     - sign-off, 28 passed, failed only on the record (no row yet), about 40 minutes
+     - +29.7
+     - 0
+     - +16.1
+     - 5 edges, 1 track each
+     - 0
+     - 9,592
+   * - m16-faults-1 and -2
+     - 9bc853a
+     - --only faults: the locked bench caught the clip and throttle faults and missed the FIFO depth fault; with the backpressure test named for that fault, 3 of 3
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - m16-own-1
+     - views of m16-1
+     - checks of our own: all passed (Liberty within 10 ps on 3,645 paths, abutment +479.0 / +82.6 ps, idle 2.57 mW, shift 9.75 mW, backpressure test)
+     - not timed
+     - not timed
+     - not timed
+     - 5 edges, 1 track each
+     - 0
+     - 9,592
+   * - m16-1-b2
+     - b608ea5, another build folder
+     - release 1.6 to GDS again: the same final DEF byte for byte (ec4c4fe6), 8 minutes
+     - +26.3 (flow)
+     - 0
+     - +16.3 (flow)
+     - 5 edges, 1 track each
+     - 0
+     - 9,592
+   * - m16-2
+     - layout of m16-1-b2 (the same DEF)
+     - sign-off with --record: SIGNOFF PASS (29 passed; record written to signoff.csv), 17 minutes on eight threads, peak 9.0 GB
+     - +29.7
+     - 0
+     - +16.1
+     - 5 edges, 1 track each
+     - 0
+     - 9,592
+   * - m16-drc-1 to -3
+     - layout of m16-1-b2
+     - --only drc with seeds 1, 2 and 3: 0 judged markers each; with the default draw 137 of the 266 windows outside the notch
+     - not timed
+     - not timed
+     - not timed
+     - 5 edges, 1 track each
+     - 0
+     - 9,592
 
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),
@@ -728,7 +800,7 @@ their checks) and ``release.rst`` (full-4, own-4, release-1 and release-2) and
 ``eco_release_1_1.rst`` (eco-1, eco-full, eco-own and release-3) and
 ``grade_1100.rst`` (grade-1 to grade-4, grade-full-1 to grade-full-3,
 grade-own-4, grade-drc, eco-rtl-retry, release-4 and grade-release),
-``low_power.rst`` (release 1.3), ``eco_release_1_4.rst`` (release 1.4) and
-``compact.rst`` (release 1.5). ``signoff.csv`` holds the main figures of
+``low_power.rst`` (release 1.3), ``eco_release_1_4.rst`` (release 1.4),
+``compact.rst`` (release 1.5) and ``m16.rst`` (release 1.6). ``signoff.csv`` holds the main figures of
 each release, written by the sign-off command's ``--record``, and later
 runs are held to them within 2%.
