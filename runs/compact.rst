@@ -84,6 +84,31 @@ sites and of M5 tracks). Nothing else changed.
 compact-2's hold stage added 1,448 delay cells and took hold at FF from
 +9.4 to +16.5 ps. The routed design has 54,621 cells in 7,604 um2.
 
+The flow's worst path report of the routed design
+(``build/segura_tq_compact/reports/worst_paths.txt``, made by ``make
+release-1.5``, read from release-8, the same DEF as compact-2) gives these
+worst setup paths at SS and hold paths at FF in functional mode (names
+without the flop cell suffixes)::
+
+  Setup at SS, functional mode
+    register to register
+         +30.2 ps  u_forward_engine.u_core.u_kernel.coef[9] -> u_forward_engine.u_core.product[0][70]
+         +30.5 ps  u_forward_engine.u_core.u_kernel.coef[17] -> u_forward_engine.u_core.product[0][44]
+         +31.0 ps  u_quantizer.scale_product_low[0][39] -> u_quantizer.round_total[0][66]
+    input to register
+         +45.3 ps  result_ready -> u_result.queue_count[2]
+  Hold at FF, functional mode
+    register to register
+         +16.5 ps  u_inverse_engine.u_core.u_kernel.coef[26] -> u_inverse_engine.u_core.u_kernel.coef[24] (scan input)
+         +16.7 ps  u_inverse_engine.u_core.a_group[3] -> u_inverse_engine.u_core.a_group[4] (scan input)
+    input to register
+         +17.7 ps  ahb_hwdata[19] -> u_ahb_bridge.hold_wdata[19]
+
+The worst setup path is the forward engine's kernel ROM coefficient through
+the multiplier into a product register (a kernel-ROM-to-product path), and the worst hold paths are scan stitches between
+neighbouring flops of the inverse engine. The sign-off slack check, with its
+own derating, read +39.2 ps and +16.3 ps (compact-2-signoff, below).
+
 A rebuild of compact-2's flow from the committed sources in another build
 folder (compact-2-b2), with the feed column moved by a setting of the shared
 pin script instead of a script of its own, gave the same final DEF byte for
@@ -141,7 +166,9 @@ windows. The rest of the die was not checked by the deck.
 
 The placed netlist of compact-2 is proved equal to the patched RTL
 (``make compact-equivalence``, 111 s), and the command's early run on the
-placed design passed its five checks. Release run
+placed design passed its five checks.
+
+Release run
 ===========
 
 release-7 ran ``make signoff LP_ECO_SIGNOFF_FLAGS=--release
