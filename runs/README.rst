@@ -792,6 +792,15 @@ that decided something.
      - 5 edges, 1 track each
      - 0
      - 9,592
+   * - release-8
+     - 6da5faf, clean checkout (all seven releases), alone on the machine
+     - make signoff with the release bars on 1.4, 1.5 and 1.6, exit 0 in 94 minutes, largest process 9.6 GB: the seven DEFs byte for byte; 1.0.1 PASS (28), 1.1 OPEN (rtl, tool row), the grade and 1.3 PASS (29), 1.4 PASS (30), 1.5 and 1.6 PASS (29) with the release bars; lock not compared (no locked files beside the clone); both netlists of 1.6 equal to its RTL; our own checks passed on all seven
+     - +41.5, +37.8 (1.4), +39.2 (1.5), +29.7 (1.6)
+     - 0
+     - +15.7, +16.0 (1.4), +16.3 (1.5), +16.1 (1.6)
+     - 0
+     - 0
+     - 7,525, 7,525, 7,616, 7,679, 7,679, 7,604, 9,592
 
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),
@@ -801,6 +810,6 @@ their checks) and ``release.rst`` (full-4, own-4, release-1 and release-2) and
 ``grade_1100.rst`` (grade-1 to grade-4, grade-full-1 to grade-full-3,
 grade-own-4, grade-drc, eco-rtl-retry, release-4 and grade-release),
 ``low_power.rst`` (release 1.3), ``eco_release_1_4.rst`` (release 1.4),
-``compact.rst`` (release 1.5) and ``m16.rst`` (release 1.6). ``signoff.csv`` holds the main figures of
+``compact.rst`` (release 1.5) and ``m16.rst`` (release 1.6, release-8 and release-9). ``signoff.csv`` holds the main figures of
 each release, written by the sign-off command's ``--record``, and later
 runs are held to them within 2%.

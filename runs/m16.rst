@@ -180,3 +180,23 @@ the compact floorplan), and the placed netlist is proved equal to the
 patched RTL (``make m16-equivalence``, 48 s) with 43 reviewed register
 holds; with release 1.3's 41 the job stopped, as it should, and the two more
 are the engines' 4-point throttle flags, constant at 8.
+
+Release runs
+============
+
+release-8 ran ``make signoff LP_ECO_SIGNOFF_FLAGS=--release
+COMPACT_SIGNOFF_FLAGS=--release M16_SIGNOFF_FLAGS=--release`` on a clean
+clone of 6da5faf with a fresh build folder and an empty home folder, alone
+on the machine. It exited 0 in 94 minutes; the largest single process held
+9.6 GB, and the memory in use on the whole machine was not sampled. Every
+final DEF came out byte for byte as before: 1.0.1 ca1b7255, 1.1 d7f90f7b,
+the grade 812a0a97, 1.3 d70e1668, 1.4 e8000629, 1.5 dd9b7364 and 1.6
+ec4c4fe6 (m16-1's). Release 1.6's abstract is release 1.0.1's file, its 316
+pins are release 1.3's, and its placed and final netlists are proved equal
+to the patched RTL. Verdicts: 1.0.1 PASS (28), 1.1 OPEN on its rtl tool
+row, the grade and 1.3 PASS (29), 1.4 PASS (30), 1.5 PASS (29) and 1.6 PASS
+(29), the last three with the release bars (record compared, nothing open).
+The clone stood where no locked files lie beside it, so the lock check had
+nothing to compare in any of the seven (N/A), which is why each count is one
+lower than in release-7. Every check of our own passed on all seven, as did
+the start and mask checks of release 1.4.
