@@ -52,6 +52,10 @@ m16-2, on the layout rebuilt from the committed flow, recorded the
 release's row and ended in SIGNOFF PASS (29 checks). DRC with the default
 draw and seeds 1 to 3 covered 137 of the 266 windows outside the notch with
 no judged marker; the rest of the die was not checked.
+release-9, ``make signoff`` of all seven releases from a clean checkout of
+8a793d2 beside the locked files, rebuilt every release byte for byte and
+gave release 1.6 SIGNOFF PASS (30 checks) with the release bars, lock and
+record compared, in 97 minutes.
 
 Of three planted faults in logic that only 16 uses, the locked bench misses
 one: the output FIFO's pointers kept at three bits, which matters only past

@@ -801,6 +801,15 @@ that decided something.
      - 0
      - 0
      - 7,525, 7,525, 7,616, 7,679, 7,679, 7,604, 9,592
+   * - release-9
+     - 8a793d2, clean checkout beside the locked files (all seven releases), alone on the machine
+     - make signoff with the release bars on 1.4, 1.5 and 1.6, exit 0 in 97 minutes, peak 35.8 GB in use: the seven DEFs byte for byte; 1.0.1 PASS (29), 1.1 OPEN (rtl, tool row), the grade and 1.3 PASS (30), 1.4 PASS (31), 1.5 and 1.6 PASS (30) with the release bars, lock and record compared; both netlists of 1.6 equal to its RTL; our own checks passed on all seven
+     - +41.5, +37.8 (1.4), +39.2 (1.5), +29.7 (1.6)
+     - 0
+     - +15.7, +16.0 (1.4), +16.3 (1.5), +16.1 (1.6)
+     - 0
+     - 0
+     - 7,525, 7,525, 7,616, 7,679, 7,679, 7,604, 9,592
 
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),

@@ -200,3 +200,21 @@ The clone stood where no locked files lie beside it, so the lock check had
 nothing to compare in any of the seven (N/A), which is why each count is one
 lower than in release-7. Every check of our own passed on all seven, as did
 the start and mask checks of release 1.4.
+
+release-9 ran the same command on a clean clone of 8a793d2 (the same
+sources and flow as 6da5faf, with only run records changed), placed beside
+the locked files so that the lock is compared, with a fresh build folder and
+an empty home folder, alone on the machine. It exited 0 in 97 minutes, with
+at most 35.8 GB of memory in use on the machine (sampled every 10 s) and
+9.4 GB in the largest single process. The seven final DEFs came out byte for
+byte as in release-8. Verdicts: 1.0.1 PASS (29), 1.1 OPEN on its rtl tool
+row, the grade and 1.3 PASS (30), 1.4 PASS (31), 1.5 PASS (30) and 1.6 PASS
+(30), the last three with the release bars (lock and record compared,
+nothing open)::
+
+  SIGNOFF PASS segura_tq_m16: 30 passed; not applicable: frozen, antenna,
+    rebuilt, levels
+
+Release 1.6's abstract, pins and two netlist proofs passed as in release-8,
+and every check of our own passed on all seven, with the start and mask
+checks of release 1.4.

@@ -20,7 +20,7 @@ Release 1.6's routed layout (m16-1, made by `make release-1.6`). The SRAM row li
 
 ## Targets and results
 
-Figures are at SS unless marked, and the runs are listed in `runs/README.rst`. Each release's figures come from the layout of the commit in the first row; release-7 rebuilt 1.0.1 to 1.5 byte for byte from de929e5 in 211 minutes, and release 1.6's figures come from m16-1 and m16-2 on the layout of cc49f3e.
+Figures are at SS unless marked, and the runs are listed in `runs/README.rst`. Each release's figures come from the layout of the commit in the first row; release-9 rebuilt all seven byte for byte from a clean checkout of 8a793d2 in 97 minutes and signed them off, and release 1.6's figures come from m16-1 and m16-2 on the layout of cc49f3e.
 
 | target | limit | 1.0.1 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 | runs |
 |---|---|---|---|---|---|---|---|---|---|
@@ -36,15 +36,15 @@ Figures are at SS unless marked, and the runs are listed in `runs/README.rst`. E
 | DRC, LVS | clean | pass | pass | pass | pass | pass | pass | pass | full-4, eco-full, grade-full-3, lp-full-2, eco14-2, compact-3, m16-2 |
 | coverage lines, branches; mutants | 90%, 90%; 85%, 70% | 100%, 100%; 100%, 90% | the same | the same | 100%, 100%; 96.7%, 90% | as 1.3 | 100%, 100%; 96.7%, 90% | 100%, 100%; 96.7%, 90% | full-4, eco-full, grade-full-3, lp-cov-2, lp-full-2, eco14-2, compact-3, m16-2 |
 | Liberty against extracted port slacks; abutment setup, hold at FF | within 10 ps; met | 8.4 ps; +447.3, +88.1 ps | 8.5 ps; the same | 5.1 ps; +325.5, +84.6 ps | 7.6 ps; +399.5, +100.2 ps | as 1.3 | 5.2 ps; +477.7, +86.4 ps | within 10 ps; +479.0, +82.6 ps | release-2, own-4, eco-own, grade-own-4, lp-own-2, lp-eco-own-2, compact-own-1, m16-own-1 |
-| verdict | SIGNOFF PASS | PASS (29) | OPEN (rtl) | PASS (30) | PASS (30) | PASS (31) | PASS (30) | see below | release-6, release-7 |
+| verdict | SIGNOFF PASS | PASS (29) | OPEN (rtl) | PASS (30) | PASS (30) | PASS (31) | PASS (30) | PASS (30) | release-9 |
 
 ## Sign-off status
 
-Releases 1.0.1 and 1.2 to 1.5 are signed off (1.4 and 1.5 with the release bars); release 1.1 is not (verdict row). Open items:
+Releases 1.0.1 and 1.2 to 1.6 are signed off (1.4 to 1.6 with the release bars); release 1.1 is not (verdict row). Open items:
 
-- Release 1.6: every check passed on the layout of cc49f3e (m16-1, then m16-2 with `--record`); the run of `make signoff` of all seven releases from a clean checkout is still to be made. The locked bench never fills the output FIFO past 8 of its 16 entries and misses a FIFO depth fault, which `check-transform-stall` catches.
+- Release 1.6: the locked bench never fills the output FIFO past 8 of its 16 entries and misses a FIFO depth fault, which `check-transform-stall` catches.
 - Release 1.1: the rtl check stays open on its `tool:` row in `tb/pending`, and the proof of `make eco-equivalence` stands in for it.
-- DRC ran only on the 10 um windows that the sign-off command draws, and found no marker. The draws covered 148 of the 266 windows for 1.0.1, 119 for 1.2, 133 for 1.3 and 114 for 1.4 (one of the four that hold its changed shapes), and 1.1 ran the default draw only. The rest of the die was not checked.
+- DRC ran only on the 10 um windows that the sign-off command draws, and found no marker. The draws covered 148 of the 266 windows for 1.0.1, 119 for 1.2, 133 for 1.3, 114 for 1.4 (one of the four that hold its changed shapes) and 137 for 1.6, and 1.1 ran the default draw only. The rest of the die was not checked.
 - Power, IR drop and the macro paths rest on the kit's typical-only SRAM and regfile views, so they are estimates.
 - The bench simulates one lane, so the second lane of release 1.1's lane id run is feed traffic only.
 - The grade: no useful skew or tree change was tried on its worst path (+28.0 ps).
