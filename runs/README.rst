@@ -810,6 +810,15 @@ that decided something.
      - 0
      - 0
      - 7,525, 7,525, 7,616, 7,679, 7,679, 7,604, 9,592
+   * - ci-6
+     - 0a0272c, clean checkout, empty home folder
+     - the CI script (make ci): 30 passed, 0 failed, 7 minutes, after release-9
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
 
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),

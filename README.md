@@ -80,7 +80,7 @@ make paths pictures      # worst paths, specification pictures
 
 Release 1.0.1 is what `rtl/`, `tb/`, `constraints/` and `flow/` build. The other releases add `eco/`, `grade/`, `lowpower/`, `compact/`, `m16/` and `designs/`, and `signoff/` holds the configuration of each release with the locked limits.
 
-`make ci` runs the sign-off command's lock, design and bench checks on every release, with coverage and mutants on 1.0.1. For 1.0.1, the grade, the low-power base and the two derivatives it runs the flow through placement with its checks, equivalence of the last netlist and the command's early run. It then routes 1.3, makes 1.4 on it and proves 1.4's netlist equal to its RTL. It also checks 1.6's pins against 1.3's floorplan. Coverage and mutants of 1.1 to 1.6, the final netlists' equivalence of 1.5 and 1.6 and every routed check run only in `make signoff`, to keep CI near 20 minutes. On a clean checkout of d81b581 it took 20 minutes, 24 passed and 0 failed (ci-5).
+`make ci` runs the sign-off command's lock, design and bench checks on every release, with coverage and mutants on 1.0.1. For 1.0.1, the grade, the low-power base and the two derivatives it runs the flow through placement with its checks, equivalence of the last netlist and the command's early run. It then routes 1.3, makes 1.4 on it and proves 1.4's netlist equal to its RTL. It also checks 1.6's pins against 1.3's floorplan. Coverage and mutants of 1.1 to 1.6, the final netlists' equivalence of 1.5 and 1.6 and every routed check run only in `make signoff`, to keep CI near 20 minutes. On a clean checkout of 0a0272c with an empty home folder it took 7 minutes, 30 passed and 0 failed (ci-6).
 
 ## Documents
 
