@@ -177,7 +177,10 @@ $(REPORTS)/worst_paths.txt: $(RESULTS)/final.odb $(RESULTS)/final.spef scripts/w
 # Estimates at SS for the modes that the sign-off workload does not run, and
 # the slew and load at the clock ports at SS and FF. They read the routed
 # database unless given another database or SPEF. A release with power limits
-# for the two modes fails above either (IDLE_POWER_MW, SHIFT_POWER_MW).
+# for the two modes fails above either (IDLE_POWER_MW, SHIFT_POWER_MW), and
+# one whose macro clock gates take scan_en fails where any of them can open
+# in shift (SHIFT_MACRO_GATES_CLOSED=1).
+SHIFT_MACRO_GATES_CLOSED ?=
 POWER_ODB ?= $(RESULTS)/final.odb
 POWER_SPEF ?= $(RESULTS)/final.spef
 
@@ -188,7 +191,7 @@ $(REPORTS)/power_modes.txt: $(POWER_ODB) $(POWER_SPEF) scripts/power_modes.tcl $
 	@rm -f $@
 	@date +%s > $(LOGS)/power_modes.start
 	@env POWER_ODB=$(POWER_ODB) POWER_SPEF=$(POWER_SPEF) POWER_REPORT=$@ \
-	    IDLE_POWER_MW=$(IDLE_POWER_MW) SHIFT_POWER_MW=$(SHIFT_POWER_MW) \
+	    IDLE_POWER_MW=$(IDLE_POWER_MW) SHIFT_POWER_MW=$(SHIFT_POWER_MW) SHIFT_MACRO_GATES_CLOSED=$(SHIFT_MACRO_GATES_CLOSED) \
 	    $(call run_layout_check,scripts/power_modes.tcl,$(LOGS)/power_modes.log)
 	@if [ "$$(cat $(LOGS)/power_modes.log.status)" != 0 ] || [ ! -s $@ ]; then \
 	    grep -h "ERROR\|^Error" $(LOGS)/power_modes.log | tail -3; \
@@ -354,23 +357,26 @@ early: $(RESULTS)/placed.def
 ci-flow: checks equivalence early
 
 # CI runs every step, even after a failure, and ends with one count. The
-# steps run in six lanes side by side, each lane in its order: the sign-off
-# command's source and bench checks of the seven designs, the flow of release
-# 1.0.1 through placement, that of the 1.1 GHz grade, that of the low-power
-# base followed by the metal-only change of release 1.4 on its routed
-# database, with the equivalence of its netlist, and the check of release
-# 1.6's pins against the low-power base's floorplan, then the flows of the
-# compact derivative and of the sixteen-MAC derivative through placement.
+# steps run in eight lanes side by side, each lane in its order: the sign-off
+# command's source and bench checks of the first seven designs, and of
+# release 1.7, the flow of release 1.0.1 through placement, that of the
+# 1.1 GHz grade, that of the low-power base followed by the metal-only change
+# of release 1.4 on its routed database, with the equivalence of its netlist,
+# and the check of the pins of releases 1.6 and 1.7 against the low-power
+# base's floorplan, then the flows of the compact derivative, of the
+# sixteen-MAC derivative and of its 1.1 GHz grade through placement.
 # Release 1.1 shares release 1.0.1's placement. The patched sources that the
 # lanes read are made first. Each step's output goes to its log, which is
 # printed when all end.
 CI_LANES := ci-signoff,ci-eco-signoff,ci-grade-signoff,ci-lp-signoff,ci-lp-eco-signoff,ci-compact-signoff,ci-m16-signoff \
+    ci-m16-1100-signoff \
     checks,equivalence,early \
     grade-checks,grade-equivalence,grade-early \
-    lp-checks,lp-equivalence,lp-early,lp-eco-equivalence,check-lp-eco-start-fail,check-pins-m16 \
+    lp-checks,lp-equivalence,lp-early,lp-eco-equivalence,check-lp-eco-start-fail,check-pins-m16,check-pins-m16-1100 \
     compact-checks,compact-equivalence,compact-early \
-    m16-checks,m16-equivalence,m16-early
-CI_SOURCES := eco-sources,lp-sources,lp-eco-sources,compact-sources,m16-sources
+    m16-checks,m16-equivalence,m16-early \
+    m16-1100-checks,m16-1100-equivalence,m16-1100-early
+CI_SOURCES := eco-sources,lp-sources,lp-eco-sources,compact-sources,m16-sources,m16-1100-sources
 CI_LOGS := $(BUILD)/ci
 
 ci:
@@ -400,26 +406,27 @@ ci-signoff:
 # 1.1 GHz grade (release 1.2) and of the low-power base (release 1.3) to the
 # GDS, the metal-only change of release 1.4 on release 1.3's routed database,
 # every stage of the compact derivative (release 1.5) and of the sixteen-MAC
-# derivative (release 1.6) to the GDS, the views of all seven, the sign-off
-# command on each and the checks of our own on each. A failure of one
-# design's sign-off does not stop the others'. The first six sign-off runs go
-# two at a time on SIGNOFF_CORES cores each, which shortens the run by about
-# an hour, and release 1.6's, the largest, runs alone on twice as many; each
-# run's output is printed when it ends, and the logs stay in
-# build/signoff_logs.
+# derivative (release 1.6) and of its 1.1 GHz grade (release 1.7) to the
+# GDS, the views of all eight, the sign-off command on each and the checks of
+# our own on each. A failure of one design's sign-off does not stop the
+# others'. The sign-off runs go two at a time on SIGNOFF_CORES cores each,
+# which shortens the run by about an hour; each run's output is printed when
+# it ends, and the logs stay in build/signoff_logs.
 # SIGNOFF_FLAGS=--release applies the release bars to every release, and
-# LP_ECO_SIGNOFF_FLAGS=--release, COMPACT_SIGNOFF_FLAGS=--release and
-# M16_SIGNOFF_FLAGS=--release to releases 1.4, 1.5 and 1.6 alone, since
-# release 1.1 stays open on its tool row.
+# LP_ECO_SIGNOFF_FLAGS=--release, COMPACT_SIGNOFF_FLAGS=--release,
+# M16_SIGNOFF_FLAGS=--release and M16_1100_SIGNOFF_FLAGS=--release to
+# releases 1.4 to 1.7 alone, since release 1.1 stays open on its tool row.
 SIGNOFF_FLAGS ?=
 LP_ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 COMPACT_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 M16_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+M16_1100_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CORES ?= 7
 SIGNOFF_LOGS := $(BUILD)/signoff_logs
 
 signoff:
-	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS) $(COMPACT_RESULTS) $(M16_RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS) $(COMPACT_RESULTS) $(M16_RESULTS) \
+	    $(M16_1100_RESULTS)
 	$(MAKE) --no-print-directory all image pictures paths release-views
 	$(MAKE) --no-print-directory release-1.1
 	$(MAKE) --no-print-directory eco-views check-lef-eco eco-equivalence
@@ -433,6 +440,9 @@ signoff:
 	$(MAKE) --no-print-directory compact-views compact-equivalence compact-final-equivalence
 	$(MAKE) --no-print-directory release-1.6 m16-picture
 	$(MAKE) --no-print-directory m16-views check-lef-m16 check-pins-m16 m16-equivalence m16-final-equivalence
+	$(MAKE) --no-print-directory release-1.7 m16-1100-picture
+	$(MAKE) --no-print-directory m16-1100-views check-lef-m16-1100 check-pins-m16-1100 m16-1100-equivalence \
+	    m16-1100-final-equivalence
 	@mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	side_by_side() { \
@@ -454,10 +464,10 @@ signoff:
 	    release-1.4 release-1.5 || status=1; \
 	$(MAKE) --no-print-directory -k lp-eco-own-checks check-lp-eco-start-fail check-lp-eco-masks-fail || status=1; \
 	$(MAKE) --no-print-directory -k compact-own-checks || status=1; \
-	signoff run -j $$(( 2 * $(SIGNOFF_CORES) )) $(M16_SIGNOFF_CONFIG) $(M16_SIGNOFF_FLAGS) \
-	    > $(SIGNOFF_LOGS)/release-1.6.log 2>&1 || status=1; \
-	cat $(SIGNOFF_LOGS)/release-1.6.log; \
+	side_by_side "$(M16_SIGNOFF_CONFIG) $(M16_SIGNOFF_FLAGS)" "$(M16_1100_SIGNOFF_CONFIG) $(M16_1100_SIGNOFF_FLAGS)" \
+	    release-1.6 release-1.7 || status=1; \
 	$(MAKE) --no-print-directory -k m16-own-checks || status=1; \
+	$(MAKE) --no-print-directory -k m16-1100-own-checks || status=1; \
 	exit $$status
 
 # Checks of our own
@@ -481,7 +491,8 @@ SIM_MODELS := $(sort $(wildcard rtl/models/*.v))
 RTL_CELL_MODELS := $(sort $(wildcard tests/models/*.v))
 RESET_BENCH := tests/reset/segura_tq_reset_tb.sv
 SCAN_BENCH := tests/scan/segura_tq_scan_tb.sv
-MACRO_GATE_BENCH := tests/gating/segura_macro_gate_tb.sv
+MACRO_GATE_BENCH ?= tests/gating/segura_macro_gate_tb.sv
+MACRO_GATE_TOP ?= segura_macro_gate_tb
 MACRO_GATE_RTL = $(filter %/segura_sram_256x64.sv %/segura_sram_256x128.sv %/segura_regfile_128x64.sv \
     %/segura_clock_gate.sv,$(SYNTH_RTL))
 
@@ -519,7 +530,7 @@ check-macro-gates: $(MACRO_GATE_RTL) $(SIM_MODELS) $(RTL_CELL_MODELS) $(MACRO_GA
 	    -i $(abspath $(MACRO_GATE_FAULT)) > $(CHECKS_DIR)/$@/fault.log 2>&1 || \
 	    { cat $(CHECKS_DIR)/$@/fault.log; echo "FAIL $@: $(MACRO_GATE_FAULT) does not apply"; exit 1; })
 	@printf '%s\n' $(MACRO_GATE_SOURCES) $(SIM_MODELS) $(RTL_CELL_MODELS) $(MACRO_GATE_BENCH) > $(CHECKS_DIR)/$@/files.f
-	@$(call run_simulation,$(CHECKS_DIR)/$@/files.f,segura_macro_gate_tb,$(CHECKS_DIR)/$@/sim.log)
+	@$(call run_simulation,$(CHECKS_DIR)/$@/files.f,$(MACRO_GATE_TOP),$(CHECKS_DIR)/$@/sim.log)
 	@python3 scripts/check_verdict.py --name $@ --log $(CHECKS_DIR)/$@/sim.log
 
 # Two copies of the transform core at 16 multiply-accumulators take the same
@@ -619,6 +630,7 @@ include lowpower/segura_tq_lp.mk
 include lowpower/segura_tq_lp_eco.mk
 include compact/segura_tq_compact.mk
 include m16/segura_tq_m16.mk
+include m16_1100/segura_tq_m16_1100.mk
 endif
 
 ECO_OUTPUTS := $(addprefix $(ECO_RESULTS)/,final.odb final.def final.v final.spef final.gds)
@@ -627,7 +639,7 @@ eco_make = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) SYNTH_RTL="$(ECO_
 .PHONY: eco-views eco-own-checks check-lef-eco
 
 views: release-views eco-views check-lef-eco grade-views check-lef-grade lp-views check-lef-lp lp-eco-views \
-    check-lef-lp-eco compact-views m16-views check-lef-m16
+    check-lef-lp-eco compact-views m16-views check-lef-m16 m16-1100-views check-lef-m16-1100
 
 eco-views: release-1.1
 	$(eco_make) release-views
@@ -652,4 +664,5 @@ check-lef-eco: release-views eco-views
 	$(call check_same_lef,check-lef-eco,$(ECO_RESULTS)/views/$(DESIGN).lef,release 1.1)
 
 clean:
-	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS) $(COMPACT_RESULTS) $(M16_RESULTS)
+	rm -rf $(RESULTS) $(ECO_RESULTS) $(GRADE_RESULTS) $(LP_RESULTS) $(LP_ECO_RESULTS) $(COMPACT_RESULTS) $(M16_RESULTS) \
+	    $(M16_1100_RESULTS)

@@ -1,7 +1,7 @@
 # Patched sources: copies of the released RTL, bench, model and cases
 #
-# Releases 1.1, 1.3, 1.4, 1.5 and 1.6 each read a copy of their own under their
-# results folder, patched in order. rtl/ and the released bench stay as they
+# Releases 1.1, 1.3, 1.4, 1.5, 1.6 and 1.7 each read a copy of their own under
+# their results folder, patched in order. rtl/ and the released bench stay as they
 # are.
 
 ECO := segura_tq_eco
@@ -43,13 +43,22 @@ M16_PATCHES := $(LP_ECO_PATCHES) eco/release_1_6_rtl.patch
 M16_RTL := $(sort $(patsubst rtl/%,$(M16_SRC)/rtl/%,$(wildcard rtl/*.sv)))
 M16_SOURCES := $(M16_SRC)/.patched
 
-.PHONY: eco-sources lp-sources lp-eco-sources compact-sources m16-sources ci-eco-signoff
+# release 1.7 is release 1.6 at 1.1 GHz, with a patch of its own on top
+M16_1100 := segura_tq_m16_1100
+M16_1100_RESULTS := $(BUILD)/$(M16_1100)
+M16_1100_SRC := $(M16_1100_RESULTS)/src
+M16_1100_PATCHES := $(M16_PATCHES) eco/release_1_7_rtl.patch
+M16_1100_RTL := $(sort $(patsubst rtl/%,$(M16_1100_SRC)/rtl/%,$(wildcard rtl/*.sv)))
+M16_1100_SOURCES := $(M16_1100_SRC)/.patched
+
+.PHONY: eco-sources lp-sources lp-eco-sources compact-sources m16-sources m16-1100-sources ci-eco-signoff
 
 eco-sources: $(ECO_SOURCES)
 lp-sources: $(LP_SOURCES)
 lp-eco-sources: $(LP_ECO_SOURCES)
 compact-sources: $(COMPACT_SOURCES)
 m16-sources: $(M16_SOURCES)
+m16-1100-sources: $(M16_1100_SOURCES)
 
 # A copy is patched in a folder of its own and renamed into place, so a
 # patch that fails leaves the old copy as it was. The old copy is moved aside
@@ -86,6 +95,7 @@ $(eval $(call patched_copy,$(LP_SRC),$(LP_RESULTS),$(LP_PATCHES),$(LP_RTL)))
 $(eval $(call patched_copy,$(LP_ECO_SRC),$(LP_ECO_RESULTS),$(LP_ECO_PATCHES),$(LP_ECO_RTL)))
 $(eval $(call patched_copy,$(COMPACT_SRC),$(COMPACT_RESULTS),$(COMPACT_PATCHES),$(COMPACT_RTL)))
 $(eval $(call patched_copy,$(M16_SRC),$(M16_RESULTS),$(M16_PATCHES),$(M16_RTL)))
+$(eval $(call patched_copy,$(M16_1100_SRC),$(M16_1100_RESULTS),$(M16_1100_PATCHES),$(M16_1100_RTL)))
 
 # Sign-off checks of the patched RTL and bench in CI
 # Coverage and mutants of release 1.1 take about 7 minutes, which would take

@@ -71,6 +71,27 @@ foreach inst $macros {
     }
 }
 
+# Macro clock pins
+# A clock gate whose enable is held by case analysis stops its macro's clock
+# in that mode, which leaves the macro's pins untimed, so every macro clock pin
+# must see a clock edge.
+set clock_pins 0
+set stopped {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~fake*"] -filter "direction==input"] {
+    if {![regexp {/(clk|wclk|rclk)$} [get_full_name $pin]]} continue
+    incr clock_pins
+    with_output_to_variable text {report_arrival -digits 1 $pin}
+    if {![regexp {\((core_clk|fabric_clk) \^\) r} $text]} {
+        lappend stopped [get_full_name $pin]
+    }
+}
+if {!$clock_pins} {
+    lappend failures "no macro clock pin found"
+}
+if {[llength $stopped]} {
+    lappend failures "[llength $stopped] of $clock_pins macro clock pins see no clock: [lrange $stopped 0 3]"
+}
+
 # Supply nets
 # Cells from global placement sit off the rows, so the grid is checked as a
 # grid, and every supply pin of a cell must be on its net.
@@ -99,4 +120,4 @@ if {[llength $failures]} {
     }
     exit 1
 }
-puts "checks: $mode constraints, [llength $macros] macros and the supply nets are clean"
+puts "checks: $mode constraints, [llength $macros] macros, $clock_pins macro clock pins and the supply nets are clean"

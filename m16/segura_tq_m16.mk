@@ -85,17 +85,18 @@ check-lef-m16: release-views m16-views
 # release's floorplan DEF must be release 1.3's, line for line. The check
 # builds nothing, so it fails where either floorplan is missing.
 M16_PINS_REFERENCE ?= $(LP_RESULTS)/power.def
+PINS_CHECK_NAME ?= check-pins-m16
 
 check-pins-m16:
 	@for def in $(M16_PINS_REFERENCE) $(M16_RESULTS)/power.def; do \
-	    test -s $$def || { echo "FAIL check-pins-m16: no $$def"; exit 1; }; done
+	    test -s $$def || { echo "FAIL $(PINS_CHECK_NAME): no $$def"; exit 1; }; done
 	@if diff <(sed -n '/^PINS /,/^END PINS/p' $(M16_PINS_REFERENCE)) \
 	        <(sed -n '/^PINS /,/^END PINS/p' $(M16_RESULTS)/power.def) > $(M16_RESULTS)/pins.diff \
 	    && grep -q '^PINS ' $(M16_RESULTS)/power.def; then \
-	    echo "PASS check-pins-m16: $$(grep '^PINS ' $(M16_RESULTS)/power.def | cut -d' ' -f2) pins, the same as in $(M16_PINS_REFERENCE)"; \
+	    echo "PASS $(PINS_CHECK_NAME): $$(grep '^PINS ' $(M16_RESULTS)/power.def | cut -d' ' -f2) pins, the same as in $(M16_PINS_REFERENCE)"; \
 	else \
 	    head -20 $(M16_RESULTS)/pins.diff; \
-	    echo "FAIL check-pins-m16: the pins differ from those of $(M16_PINS_REFERENCE)"; exit 1; \
+	    echo "FAIL $(PINS_CHECK_NAME): the pins differ from those of $(M16_PINS_REFERENCE)"; exit 1; \
 	fi
 
 # Sign-off checks of the release's sources and bench in CI

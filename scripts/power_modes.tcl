@@ -208,13 +208,28 @@ set_power_activity -pins $macro_outputs -activity 0 -duty 0.5
 # SE is tied low, so it passes the edges on which its shifted enable is high:
 # two transitions in each such cycle.
 set_power_activity -pins $gate_outputs -activity 2 -duty 0.5 -clock core_clk
+set open_in_shift 0
 foreach gate $macro_gates {
     set enable [lindex [get_property [get_pins -of_objects $gate -filter "name==ENA"] activity] 1]
     if {![string is double -strict $enable]} {
         fail "no duty at the enable of [get_full_name $gate]"
     }
+    if {$enable > 0.0} {
+        incr open_in_shift
+    }
     set_power_activity -pins [get_pins -of_objects $gate -filter "name==GCLK"] -activity [expr {2.0 * $enable}] \
         -duty [expr {0.5 * $enable}] -clock core_clk
+}
+
+# A release whose macro gates take scan_en must show every one closed here,
+# from the netlist's own logic.
+if {[info exists ::env(SHIFT_MACRO_GATES_CLOSED)] && $::env(SHIFT_MACRO_GATES_CLOSED) eq "1"} {
+    if {![llength $macro_gates]} {
+        fail "no macro clock gates, though they must be closed in shift"
+    }
+    if {$open_in_shift} {
+        fail "$open_in_shift of [llength $macro_gates] macro clock gates can open in shift"
+    }
 }
 
 set shift_rates [clock_pin_rates $clock_pins $gated_pins]
@@ -264,8 +279,23 @@ proc rate_text {rates} {
     join $parts ", "
 }
 
+# A release whose macro gates take scan_en holds them closed in shift.
 set macro_gate_lines {}
-if {[llength $macro_gates]} {
+set macro_access_lines [list \
+    "their clocks run, so they draw their clock pin energy, their pin energy at the propagated activity" \
+    "of their inputs, and their leakage. Nothing holds their enables low in shift, so they can be" \
+    "accessed at random, and that energy is not in the views."]
+if {[llength $macro_gates] && !$open_in_shift} {
+    set macro_gate_lines [list \
+        "Each of the [llength $macro_gates] SRAM and regfile clock pins has a clock gate of its own, enabled by its port's access" \
+        "while scan_en is low, and with SE tied low. In shift scan_en holds every macro gate closed, and" \
+        "when idle every macro gate is closed too, so in both modes the SRAMs and regfiles draw no clock" \
+        "pin energy." \
+        ""]
+    set macro_access_lines [list \
+        "scan_en closes their clock gates, so they draw only their pin energy at the propagated activity" \
+        "of their inputs, and their leakage."]
+} elseif {[llength $macro_gates]} {
     set macro_gate_lines [list \
         "Each of the [llength $macro_gates] SRAM and regfile clock pins has a clock gate of its own, enabled by its port's access" \
         "and with SE tied low. In shift each macro gate passes the edges on which its enable, driven by the" \
@@ -290,9 +320,7 @@ set lines [list \
     "released. Every register output and scan_in toggles 0.5 times a shift cycle (duty 0.5), and the" \
     "other inputs are held. The logic behind the registers takes the propagated activity. SE of every" \
     "register clock gate is tied to scan_en, so every register gate is open. The SRAM and regfile outputs are held and" \
-    "their clocks run, so they draw their clock pin energy, their pin energy at the propagated activity" \
-    "of their inputs, and their leakage. Nothing holds their enables low in shift, so they can be" \
-    "accessed at random, and that energy is not in the views." \
+    {*}$macro_access_lines \
     "" \
     "Idle lane: the functional SDC, with core_clk at [clock_mhz core_clk], fabric_clk at [clock_mhz fabric_clk], scan_en and" \
     "test_mode low and the resets released. CONFIG.enable is low, no unit is in flight and no register" \
