@@ -490,3 +490,80 @@ test that covers it.
 The same reading found the schedule at 16, the 16x16 interval against its
 goal and the residual port sound. It did not estimate the run time of a
 sign-off of seven releases.
+
+The sixteen-MAC lane at 1.1 GHz
+===============================
+
+The plan of release 1.7 (release 1.6's lane at 909 ps in the first site's
+outline, pins and abstract, with the low-power base's budgets) was reviewed
+with its period, port budgets, power, shift power, IR, cell count and
+throughput recomputed, and with the macro gates followed through the
+functional, shift and capture modes. Each finding was fixed in the plan
+before the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Shift power was to be judged on the first placed database against
+       a trigger of 9.5 mW before the macro gates got a shift term. The
+       placed figure lacks the tree (about 0.55 mW in shift) and the routed
+       hold buffers, and release 1.6's own estimate was 6% below its routed
+       9.75 mW, so a placed reading near 9.5 mW would leave the gates as
+       they are and the routed figure would miss 10.0 mW, sending the
+       release back to synthesis.
+     - medium
+     - The release 1.7 patch closes every macro gate while ``scan_en`` is
+       high from the first synthesis. Routed shift power is 8.17 mW, with
+       the macros at 1.30 mW against 2.92 mW in release 1.6.
+     - the power-mode check on the routed release, against 10.0 mW and
+       with every macro gate required closed in shift (seen failing on
+       release 1.6)
+   * - T2
+     - With release 1.2's shift SDC, ``scan_en`` is held at 1, so each
+       macro gate's enable is a constant 0 and the timer stops all 14
+       macro clocks in shift. The macros' address, data, mask and enable
+       pins then have no timing check, and the constraint checks fail at
+       the first landing of the patch.
+     - high
+     - The grade's shift SDC times ``scan_en`` as an input on the tester
+       clock with the shift budget and keeps the functional crossing
+       bounds on the bridge, with the reason written beside them. The
+       flow's checks now also fail where a macro clock pin sees no clock.
+     - the flow's checks on m17-1's placement: with release 1.2's shift
+       SDC 1,084 unconstrained endpoints and 14 of 14 macro clock pins
+       unclocked, with the grade's none; the sign-off constrained and
+       slack checks in shift
+   * - T3
+     - The ``result_ready`` path was to be read and sized at placement,
+       where release 1.6 read it about 33 ps better than with the tree
+       built. At 909 ps that is about -43 ps placed, -77 ps at global
+       route and -65 ps routed, so a row change that passes at placement
+       can still miss with the tree, and a second synthesis follows.
+     - medium
+     - Release 1.6's routed database is timed with the grade's SDC before
+       the first synthesis. The path lost its time in the count's adder
+       behind the pop, so the release 1.7 patch forms the counts from
+       registers and ``result_ready`` only selects, from the first run.
+     - the timing of release 1.6 at 909 ps (530 failing endpoints, -64.7
+       ps); m17-1 at global route (+24.8 ps worst, the port not among the
+       ten worst) and routed (+48.1 ps at the port)
+   * - T4
+     - The planted fault named for the shift change (a gate that stays
+       closed in capture) is caught on any release, because the bench runs
+       with ``scan_en`` low, and proves nothing about the new term. A term
+       left off one gate type changes nothing in the functional mode and
+       about 0.45 mW in shift, which still passes the budget.
+     - low
+     - ``check-macro-gates`` of release 1.7 also shifts, and fails when
+       any macro clock pin rises with ``scan_en`` high. The planted fault
+       leaves the term off the regfile read gates.
+     - ``check-macro-gates`` with ``tests/faults/m17_regfile_read_shift.patch``
+       (FAIL at cycle 1066), and the fault entry of the release's
+       sign-off

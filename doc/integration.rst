@@ -749,6 +749,67 @@ What differs
 ``make m16-views`` writes its views and ``make m16-own-checks`` runs the
 checks of our own on them. The record of its runs is ``runs/m16.rst``.
 
+Release 1.7: the sixteen-MAC lane at 1.1 GHz
+=============================================
+
+Release 1.7 (``segura_tq_m16_1100``) is release 1.6's lane implemented for
+a 1.1 GHz core clock, for the first encoder's faster bin, which today takes
+release 1.2. It drops into the first site like releases 1.2 and 1.6: its
+outline, notch, pins and supply pins are release 1.0.1's, and its LEF
+abstract is release 1.0.1's file (``make check-lef-m16-1100``). Software
+sees release 1.6: ID 0x5E67_0003, CAPS 16, the same results bit for bit and
+the same cycle counts. No register tells release 1.7 from release 1.6, as
+none tells release 1.2 from release 1.1, so the chip knows the grade by its
+part.
+
+Unit times at the bins' clocks (the locked bench's intervals):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - unit
+     - release 1.2, 1.1 GHz
+     - release 1.6, 1.0 GHz
+     - release 1.7, 1.1 GHz
+   * - 32x32
+     - 19.76 us
+     - 11.12 us
+     - 10.10 us
+   * - 16x16
+     - 2.67 us
+     - 1.67 us
+     - 1.51 us
+
+In cycles the feed bus carries release 1.6's load, about 31% with 16x16
+units and 18.5% with 32x32 units for eight lanes, and the sender has the
+same 2W cycles from a credit. The bus, its protocol, the two-cycle feed
+latency and the port budgets in picoseconds (see The 1.1 GHz grade) are
+unchanged, so two copies abut with the feed path met at SS and FF at 909 ps
+(run m17-own-2).
+
+The workload takes 65.38 mW at SS and 1.1 GHz (run m17-1-signoff), 103.8 mA
+at 0.63 V a lane or about 0.83 A for a column of eight, against 94.5 mA for
+release 1.6 at 1.0 GHz and 150.6 mA for release 1.2. An idle lane takes
+2.67 mW and scan shift 8.17 mW. The macro's own static IR drop is 0.54% on
+VDD and 0.78% on VSS (3.41 and 4.89 mV), within its 1% share. Every figure
+is an estimate on the typical SRAM and regfile views.
+
+What differs from release 1.6:
+
+* The SRAM and regfile clocks are stopped while ``scan_en`` is high, so
+  scan shift neither clocks nor writes the macros. Capture and the
+  functional mode are unchanged.
+* The shift-mode SDC and Liberty models time ``scan_en`` as an input on the
+  tester clock with the 2.0 ns shift budget. In release 1.6 it is held at 1.
+* The clock tree reads 244 to 279 ps at SS and 146 to 164 ps at FF, with
+  skews of 35 and 19 ps (run m17-own-2).
+
+``make release-1.7`` builds the release into ``build/segura_tq_m16_1100/``,
+``make m16-1100-views`` writes its views and ``make m16-1100-own-checks``
+runs the checks of our own on them. The record of its runs is
+``runs/m16_1100.rst``.
+
 Known limits
 ============
 

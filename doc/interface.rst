@@ -541,7 +541,8 @@ read 0 and ignore writes.
      - CAPS
      - RO
      - 0x0000_0008
-     - [4:0] ``MACS_PER_ENGINE``: 8, and 16 (0x0000_0010) in release 1.6
+     - [4:0] ``MACS_PER_ENGINE``: 8, and 16 (0x0000_0010) in releases 1.6
+       and 1.7
 
 STATUS is a live view, and it reads 0 after a core reset because both halves
 are then free and uncredited and no packet is active. The result stream is
@@ -572,7 +573,8 @@ Telling the releases apart
 ID changes with every change of function that software can see, and only
 then. The 1.1 GHz grade and the low-power base are implementations of
 release 1.1's function, so they read its ID. The compact and sixteen-MAC
-derivatives have release 1.4's function and registers, so they read its ID.
+derivatives have release 1.4's function and registers, so they read its ID,
+and release 1.7 is release 1.6 at 1.1 GHz and reads as release 1.6.
 Results are the same bit for bit at 8 and 16 multiply-accumulators, and only
 the cycle counts differ, so software that needs the rate reads CAPS.
 
@@ -604,6 +606,9 @@ the cycle counts differ, so software that needs the rate reads CAPS.
    * - 1.6 (sixteen-MAC derivative)
      - 0x5E67_0003
      - release 1.4's function and results in fewer cycles; CAPS reads 16
+   * - 1.7 (sixteen-MAC lane at 1.1 GHz)
+     - 0x5E67_0003
+     - release 1.6, with its cycle counts; CAPS reads 16
 
 Register writes and units
 -------------------------

@@ -3,22 +3,72 @@ Segura-TQ release notes
 =======================
 
 Segura-TQ is built in several releases from one checkout. Releases 1.0.1 to
-1.4 and 1.6 share the outline, pins and supply straps of release 1.0.1, and
-their LEF abstracts are the same file, so the chip can put any of them at the
-same array site. Release 1.5 has an outline of its own for a smaller site.
-One ``make signoff`` rebuilds all seven from a clean checkout. ``make
+1.4, 1.6 and 1.7 share the outline, pins and supply straps of release 1.0.1,
+and their LEF abstracts are the same file, so the chip can put any of them at
+the same array site. Release 1.5 has an outline of its own for a smaller
+site. One ``make signoff`` rebuilds all eight from a clean checkout. ``make
 views`` writes the hand-off views of each (GDS, LEF abstract, netlists,
 Liberty and SPEF at SS, TT and FF, and the SDC of each mode) into
 ``build/segura_tq/views/``, ``build/segura_tq_eco/views/``,
 ``build/segura_tq_1100/views/``, ``build/segura_tq_lp/views/``,
-``build/segura_tq_lp_eco/views/``, ``build/segura_tq_compact/views/`` and
-``build/segura_tq_m16/views/``. The integration notes describe the views,
+``build/segura_tq_lp_eco/views/``, ``build/segura_tq_compact/views/``,
+``build/segura_tq_m16/views/`` and ``build/segura_tq_m16_1100/views/``. The integration notes describe the views,
 how to choose a release and how software tells the releases apart.
 
 Every figure names the run that made it, as listed in the run table (Runs).
 Figures that rest on the SRAM and regfile views are estimates, because the
 kit's views are typical only. This applies to power, IR drop and the macro
 paths. The worst setup and hold paths do not pass through a macro.
+
+Release 1.7
+===========
+
+Release 1.7 (``segura_tq_m16_1100``) is release 1.6's lane for a 1.1 GHz
+core clock, for the first encoder's faster bin. Its function, registers,
+results and cycle counts are release 1.6's (ID 0x5E67_0003, CAPS 16), so a
+32x32 unit takes 10.1 us. It is built from release 1.6's patches and a
+release 1.7 patch, implemented from synthesis at 909 ps with release 1.3's
+macro gates, register bank gates and spare islands, in release 1.0.1's
+outline, notch, pins and supply pins, and its LEF abstract is release
+1.0.1's file (Segura-TQ integration notes, Release 1.7).
+
+The release 1.7 patch makes two changes. Every macro clock gate stays
+closed while ``scan_en`` is high, which takes the macros' random clocking
+out of scan shift (8.17 mW against 9.75 mW for release 1.6), and the result
+unit forms its next counts from registers so that ``result_ready`` only
+selects, which gives the result port +48.1 ps at 909 ps where release 1.6's
+layout misses by 64.7 ps. The shift SDC times ``scan_en`` as an input
+instead of holding it, so that the stopped macro clocks do not leave the
+macro pins untimed (Segura-TQ specification, The sixteen-MAC lane at
+1.1 GHz).
+
+How it was made
+---------------
+
+Release 1.6's routed database was first timed with the grade's SDC: 530
+endpoints missed, the result port by up to 64.7 ps and the products by up
+to 59 ps. ``m16_1100/segura_tq_m16_1100.mk`` runs the base's flow in a
+second make into ``build/segura_tq_m16_1100/``, with synthesis at 909 ps
+from LVT and RVT and release 1.6's floorplan, macros and grid. The first run
+met every target (m17-1): +24.8 ps at global route with the tree built,
+setup +40.0 ps at SS and hold +16.1 ps at FF at sign-off, power 65.38 mW
+against 72 mW, IR 0.54% and 0.78%, idle 2.67 mW and shift 8.17 mW, and
+every sign-off check but the record and faults passed (m17-1-signoff).
+m17-2, on the layout rebuilt from the committed flow, recorded the
+release's row and ended in SIGNOFF PASS (29 checks, faults 6 of 6). DRC with
+the default draw and seeds 1 to 3 covered 143 of the 266 windows outside
+the notch with no judged marker; the rest of the die was not checked.
+
+The bench catches both planted faults in the new result logic and release
+1.6's clip and throttle faults. It misses the FIFO depth fault, which
+``check-transform-stall`` catches, and a regfile read gate without its
+shift term, because it holds ``scan_en`` low. ``check-macro-gates`` of
+release 1.7 shifts and catches that one.
+
+.. figure:: images/segura_tq_m16_1100.png
+
+   The routed sixteen-MAC macro at 1.1 GHz (m17-1), made by ``make
+   release-1.7``.
 
 Release 1.6
 ===========

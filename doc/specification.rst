@@ -1744,8 +1744,10 @@ After the scan swap 10,688 flops stand in the eight chains (1,336 each),
 against 9,006 in release 1.3. Shift power was estimated from the count
 before the tree was built: release 1.3's 7.77 mW times 10,688 / 9,006 gives
 9.2 mW, within the 10 mW limit. The routed release reads 9.75 mW, 6% above
-the estimate, which took release 1.3's shift power per flop; what makes up
-the difference was not analysed.
+the estimate, which took release 1.3's shift power per flop. By group, the
+clock network and registers scaled with the flops, but the logic grew 53%
+(the multiply-accumulators add more gates behind each flop) and the macros
+did not grow, which together give the 6%.
 The tree's sinks grow by 19%, which adds at most one buffer level, about
 10 ps, to release 1.3's insertion of 230 to 271 ps at SS; the routed tree
 reads 241 to 285 ps at SS and 141 to 169 ps at FF, with skews of 45 and
@@ -1892,3 +1894,82 @@ lanes at the measured intervals load the bus to 8 x 65 / 1,665 = 31% with
 9.5% at 8. From a credit the sender has 2W cycles to deliver the next unit
 before the lane waits for it: 8,192 cycles for 32x32 and 1,024 for 16x16,
 half the time at 8.
+
+The sixteen-MAC lane at 1.1 GHz
+===============================
+
+Release 1.7, ``segura_tq_m16_1100``, gives the encoder's faster bin, whose
+core clock runs at 1.1 GHz, the sixteen-MAC lane of release 1.6 in place of
+release 1.2's 8-MAC lane. A 32x32 unit then takes 10.1 us (11,115 cycles),
+against 19.8 us for release 1.2. Its RTL is release 1.6's patched copy with
+a release 1.7 patch on top, and the results, ID (0x5E67_0003) and CAPS (16)
+are release 1.6's. It is implemented from synthesis for a 909 ps core clock
+in release 1.0.1's outline, notch, pins and LEF abstract, with the
+low-power base's budgets.
+
+Clocks and budgets
+------------------
+
+The core clock is 909 ps with the specification's uncertainties, and the
+fabric clock, the shift clock and both modes are those of release 1.2.
+Crossings and the core reset pin are bounded by 909 ps. The port budgets
+stay in picoseconds, as for release 1.2 (see Budgets of the grade), so an
+input keeps 459 ps inside the macro and a feed output 359 ps. The
+functional SDC is release 1.2's. The shift SDC differs in one respect,
+described below.
+
+Paths at 909 ps
+---------------
+
+Release 1.6's routed layout, timed with the grade's SDC, misses at 530
+endpoints by up to 64.7 ps. The worst are the ``result_ready`` input into
+the result unit's queue count and reservation count (-64.7 and -63.2 ps),
+where the port's 416 ps went mostly to a 3-bit sum with the pop inside it
+(three full adders, 244 ps), behind the input buffer, a hold buffer and the
+pop gate, with the capturing flops clocked 44 ps before the mean arrival
+that the budget counts from. The engines' and quantizer's products miss by
+up to 59 ps and the cost unit by 44 ps. The output ports, the feed bus and
+the macro paths all meet.
+
+The release 1.7 patch forms both counts from registers, once without and
+once with a pop, and keeps the queue's fill flag in a register, so that
+``result_ready`` reaches the counts through one gate and a select. The
+products are left to synthesis at 909 ps from LVT and RVT, which recovered
+the same kind of path in release 1.2. With both, the first layout meets the
+period: +24.8 ps at global route with the tree built, and routed +32.1 ps
+by the flow (+40.0 ps at sign-off), with the result port at +48.1 ps and
+its counts at +123 to +130 ps (run record of release 1.7).
+
+Macro gates in shift
+--------------------
+
+The macro clock gates of the low-power base have no test term, so in scan
+shift they follow the shifted enables and clock the macros at random. The
+release 1.7 patch gives each gate ``scan_en`` and holds it closed while
+``scan_en`` is high. The macros hold no scan state, and with ``scan_en``
+low, in capture and in the functional mode, the gates are unchanged.
+
+Release 1.2's shift SDC holds ``scan_en`` at 1 by case analysis. With the
+new gates the timer would then see every macro gate's enable as a constant
+0, stop all 14 macro clocks and leave every macro pin unconstrained. The
+grade's shift SDC therefore times ``scan_en`` as an input on the tester
+clock with the 2.0 ns shift budget, and keeps the functional mode's 909 ps
+bound and cut hold check on the bridge's crossings, which are live in shift
+once ``scan_en`` is free and would otherwise be timed as ordinary paths on
+the shared tester clock. The bounds start at the flip-flops alone, so the
+path from chain 7's lockup latch into the core part of the chain keeps its
+checks. The functional paths are timed at 10 ns in shift as well.
+
+Power and IR
+------------
+
+Power scales with the clock, as for release 1.2 (1.10 times), and the grade
+maps some logic to larger cells. The plan estimated about 66 mW for the
+workload, 2.7 mW idle and 10.0 mW for shift with the old gates, or about
+8.5 mW with the gates closed in shift. The routed release reads 65.38 mW
+(50.67 mW of it the macros) against 72 mW, 2.67 mW idle against 5 mW, and
+8.17 mW in shift against 10.0 mW, where the macros draw 1.30 mW against
+2.92 mW in release 1.6. IR was estimated at 0.44% on VDD and 0.70% on VSS
+from release 1.6's figures times 1.1, and reads 0.54% and 0.78% (4.89 mV,
+at a clock buffer), within the macro's 1% share, so the grid is release
+1.6's.

@@ -819,6 +819,87 @@ that decided something.
      - not routed
      - not routed
      - not measured
+   * - m16-at-909
+     - 7c49573 (layout of release 1.6, ec4c4fe6)
+     - release 1.6's routed database timed with the 1.1 GHz functional SDC (make m16-at-909): 530 failing endpoints, result_ready into the result unit's counts worst
+     - -64.7 (flow)
+     - -10,853
+     - not timed
+     - 5 edges, 1 track each
+     - 0
+     - 9,592
+   * - m17-t2
+     - placement of m17-1
+     - the flow's shift checks with release 1.2's shift SDC: 1,084 unconstrained endpoints, 14 of 14 macro clock pins unclocked; with the grade's shift SDC clean
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - m17-1
+     - 7c49573 with the release 1.7 files of 401ea79
+     - release 1.7 to GDS in release 1.6's floorplan; placed +26.8, global route +24.8 / +12.7 ps
+     - +32.1 (flow)
+     - 0
+     - +16.6 (flow)
+     - 3 edges, 1 track each
+     - 0
+     - 9,562
+   * - m17-1-signoff
+     - layout of m17-1
+     - sign-off without faults and record (--only): 28 passed, 16 minutes on eight threads
+     - +40.0
+     - 0
+     - +16.1
+     - 3 edges, 1 track each
+     - 0
+     - 9,562
+   * - m17-own-1
+     - views of m17-1
+     - checks of our own: the Liberty check failed in shift (1,068 findings, about 9,010 ps), because the model session took the crossing bounds; the others passed
+     - not timed
+     - not timed
+     - not timed
+     - 3 edges, 1 track each
+     - 0
+     - 9,562
+   * - m17-own-2
+     - views of m17-1 rebuilt with the mended shift SDC (the same DEF)
+     - checks of our own: all passed (Liberty within 4.0 ps on 3,651 paths, abutment +375.7 / +88.9 ps, idle 2.67 mW, shift 8.17 mW with every macro gate closed, macro gates with 1,946 shift cycles, backpressure test)
+     - not timed
+     - not timed
+     - not timed
+     - 3 edges, 1 track each
+     - 0
+     - 9,562
+   * - m17-faults-1
+     - scratch copies of the release 1.7 sources
+     - the locked bench on six planted faults: caught both result faults, the clip and the throttle; missed the FIFO depth (check-transform-stall catches it) and the regfile read gates' shift term (check-macro-gates catches it)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - m17-2
+     - 401ea79 (layout of m17-1, the same DEF)
+     - sign-off with --record: SIGNOFF PASS (29 passed, faults 6 of 6; record written to signoff.csv), 18 minutes on eight threads
+     - +40.0
+     - 0
+     - +16.1
+     - 3 edges, 1 track each
+     - 0
+     - 9,562
+   * - m17-drc-1 to -3
+     - layout of m17-1
+     - --only drc with seeds 1, 2 and 3: 0 judged markers each; with the default draw 143 of the 266 windows outside the notch
+     - not timed
+     - not timed
+     - not timed
+     - 3 edges, 1 track each
+     - 0
+     - 9,562
 
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),
@@ -828,6 +909,7 @@ their checks) and ``release.rst`` (full-4, own-4, release-1 and release-2) and
 ``grade_1100.rst`` (grade-1 to grade-4, grade-full-1 to grade-full-3,
 grade-own-4, grade-drc, eco-rtl-retry, release-4 and grade-release),
 ``low_power.rst`` (release 1.3), ``eco_release_1_4.rst`` (release 1.4),
-``compact.rst`` (release 1.5) and ``m16.rst`` (release 1.6, release-8 and release-9). ``signoff.csv`` holds the main figures of
+``compact.rst`` (release 1.5), ``m16.rst`` (release 1.6, release-8 and
+release-9) and ``m16_1100.rst`` (release 1.7). ``signoff.csv`` holds the main figures of
 each release, written by the sign-off command's ``--record``, and later
 runs are held to them within 2%.

@@ -125,3 +125,21 @@ segura_tq_m16,timed_endpoints,45248
 segura_tq_m16,unit16_cycles_at_8,3330
 segura_tq_m16,unit32_cycles_at_8,22230
 segura_tq_m16,wire_length_um,390711
+segura_tq_m16_1100,bench_macs_per_engine,16
+segura_tq_m16_1100,bench_unit16_cycles,1665
+segura_tq_m16_1100,bench_unit32_cycles,11115
+segura_tq_m16_1100,cell_area_um2,9561.74
+segura_tq_m16_1100,core_area_um2,26571.5
+segura_tq_m16_1100,die_area_um2,27310.1
+segura_tq_m16_1100,excepted_endpoints,316
+segura_tq_m16_1100,exceptions,13
+segura_tq_m16_1100,hold_slack_ns,0.016097
+segura_tq_m16_1100,max_delays_ns,0.909
+segura_tq_m16_1100,period_ns,0.909
+segura_tq_m16_1100,power_mw,65.3849
+segura_tq_m16_1100,setup_slack_ns,0.040007
+segura_tq_m16_1100,synth_cells,60294
+segura_tq_m16_1100,timed_endpoints,55966
+segura_tq_m16_1100,unit16_cycles_at_8,3330
+segura_tq_m16_1100,unit32_cycles_at_8,22230
+segura_tq_m16_1100,wire_length_um,387177
