@@ -89,13 +89,15 @@ equivalence: $(RESULTS)/equivalence.ok
 # Content stamps
 # A stage runs again only when the content of its inputs or its settings
 # changes. Each stamp holds a sha256 of them and is rewritten only when that
-# sum differs, so its date moves only then. Files under the build folder are
+# sum differs, so its date moves only then. The new sum goes to a file of the
+# make's own, because two makes of CI can stamp the same copy at once. Files under the build folder are
 # named as under the default one, so that a copy of the folder elsewhere
 # (BUILD=/other/place) keeps its stamps and does not run the flow again.
 %.sha256: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^) | sed 's|  $(BUILD)/|  build/|'; echo '$(STAMP_SETTINGS)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^) | sed 's|  $(BUILD)/|  build/|'; echo '$(STAMP_SETTINGS)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
@@ -357,19 +359,18 @@ early: $(RESULTS)/placed.def
 ci-flow: checks equivalence early
 
 # CI runs every step, even after a failure, and ends with one count. The
-# steps run in eight lanes side by side, each lane in its order: the sign-off
-# command's source and bench checks of the first seven designs, and of
-# release 1.7, the flow of release 1.0.1 through placement, that of the
-# 1.1 GHz grade, that of the low-power base followed by the metal-only change
-# of release 1.4 on its routed database, with the equivalence of its netlist,
+# steps run in seven lanes side by side, each lane in its order: the sign-off
+# command's source and bench checks of the eight designs, the flow of release
+# 1.0.1 through placement, that of the 1.1 GHz grade, that of the low-power
+# base followed by the metal-only change of release 1.4 on its routed
+# database, with the equivalence of its netlist,
 # and the check of the pins of releases 1.6 and 1.7 against the low-power
 # base's floorplan, then the flows of the compact derivative, of the
 # sixteen-MAC derivative and of its 1.1 GHz grade through placement.
 # Release 1.1 shares release 1.0.1's placement. The patched sources that the
 # lanes read are made first. Each step's output goes to its log, which is
 # printed when all end.
-CI_LANES := ci-signoff,ci-eco-signoff,ci-grade-signoff,ci-lp-signoff,ci-lp-eco-signoff,ci-compact-signoff,ci-m16-signoff \
-    ci-m16-1100-signoff \
+CI_LANES := ci-signoff,ci-eco-signoff,ci-grade-signoff,ci-lp-signoff,ci-lp-eco-signoff,ci-compact-signoff,ci-m16-signoff,ci-m16-1100-signoff \
     checks,equivalence,early \
     grade-checks,grade-equivalence,grade-early \
     lp-checks,lp-equivalence,lp-early,lp-eco-equivalence,check-lp-eco-start-fail,check-pins-m16,check-pins-m16-1100 \
