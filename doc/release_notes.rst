@@ -58,6 +58,10 @@ m17-2, on the layout rebuilt from the committed flow, recorded the
 release's row and ended in SIGNOFF PASS (29 checks, faults 6 of 6). DRC with
 the default draw and seeds 1 to 3 covered 143 of the 266 windows outside
 the notch with no judged marker; the rest of the die was not checked.
+release-10, ``make signoff`` of all eight releases from a clean checkout of
+7d8a659 beside the locked files, rebuilt releases 1.0.1 to 1.6 byte for
+byte and gave release 1.7 SIGNOFF PASS (30 checks) with the release bars,
+lock and record compared, in 111 minutes.
 
 The bench catches both planted faults in the new result logic and release
 1.6's clip and throttle faults. It misses the FIFO depth fault, which

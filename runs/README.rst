@@ -900,6 +900,42 @@ that decided something.
      - 3 edges, 1 track each
      - 0
      - 9,562
+   * - eco-rtl-retry-2
+     - layout of release 1.1 rebuilt at 092a8f4
+     - the sign-off rtl check of release 1.1 again (--only rtl, sign-off command 1.6d): still 128 of 8,071 paired registers reported different, so the tool row stays
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - ci-7
+     - 092a8f4, clean checkout, empty home folder
+     - the CI script (make ci): 35 passed, 1 failed (m16-1100-checks, two makes stamping release 1.7's patched copy at once), 7 minutes
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - ci-8
+     - 7d8a659, clean checkout, empty home folder
+     - the CI script (make ci): 36 passed, 0 failed, 7 minutes
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - release-10
+     - 7d8a659, clean checkout beside the locked files (all eight releases), alone on the machine
+     - make signoff with the release bars on 1.4 to 1.7, exit 0 in 111 minutes, peak 34.7 GB in use: the eight DEFs byte for byte (1.7 ac39c48e); 1.0.1 PASS (29), 1.1 OPEN (rtl, tool row), the grade and 1.3 PASS (30), 1.4 PASS (31), 1.5, 1.6 and 1.7 PASS (30) with the release bars, lock and record compared; both netlists of 1.6 and 1.7 equal to their RTL; our own checks passed on all eight
+     - +41.5, +37.8 (1.4), +39.2 (1.5), +29.7 (1.6), +40.0 (1.7 at 909 ps)
+     - 0
+     - +15.7, +16.0 (1.4), +16.3 (1.5), +16.1 (1.6), +16.1 (1.7)
+     - 0
+     - 0
+     - 7,525, 7,525, 7,616, 7,679, 7,679, 7,604, 9,592, 9,562
 
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),
@@ -910,6 +946,6 @@ their checks) and ``release.rst`` (full-4, own-4, release-1 and release-2) and
 grade-own-4, grade-drc, eco-rtl-retry, release-4 and grade-release),
 ``low_power.rst`` (release 1.3), ``eco_release_1_4.rst`` (release 1.4),
 ``compact.rst`` (release 1.5), ``m16.rst`` (release 1.6, release-8 and
-release-9) and ``m16_1100.rst`` (release 1.7). ``signoff.csv`` holds the main figures of
+release-9) and ``m16_1100.rst`` (release 1.7 and release-10). ``signoff.csv`` holds the main figures of
 each release, written by the sign-off command's ``--record``, and later
 runs are held to them within 2%.

@@ -61,7 +61,15 @@ fix went into the release 1.7 patch rather than the rows: both counts are
 formed from registers without and with a pop, the fill flag is a register,
 and ``result_ready`` only selects. The engine and cost paths are the kind
 that release 1.2 recovered by synthesis at the new period, so they were left
-to the first synthesis.
+to the first synthesis. The worst engine path, from
+``u_inverse_engine.u_core.operand[3]`` to ``product[0][94]`` (-59.3 ps), has
+885 ps of data path from the launching clock pin: 110 ps of the operand
+flop's clock-to-QN into a fanout of 15, about 120 ps of partial-product
+decode, about 250 ps of selection and 400 ps of adders. The capture clock
+arrives 38.6 ps before the launch clock, 17.5 ps after the reconvergence
+credit, so the data path is the cause. In release 1.7, synthesized for
+909 ps, the worst engine path routed (``operand[47]`` to ``product[1][43]``)
+has 790 ps of data path and +32.7 ps.
 
 Shift constraints on the first placed database
 ==============================================
@@ -253,3 +261,18 @@ rose with scan_en high"). A gentler slip of the fill flag, one that only
 adds a cycle after a push into an empty queue, passes all 12 bench runs with
 unchanged cycle counts and is caught only by the RTL assertion
 ``filled_flag``.
+
+Release run
+===========
+
+release-10 ran ``make signoff`` with the release bars on releases 1.4 to
+1.7 from a clean checkout of 7d8a659 beside the locked files, with a fresh
+build link, alone on the machine. It exited 0 in 111 minutes, with at most
+34.7 GB of memory in use (sampled every 10 s). Every final DEF of releases
+1.0.1 to 1.6 equals the released one byte for byte, and release 1.7's is
+m17-1's (ac39c48e). Release 1.7 ended in SIGNOFF PASS with the release
+bars, lock and record compared (30 checks), its placed and final netlists
+were proved equal to the patched RTL, its views were built and checked, its
+abstract is release 1.0.1's file, and our own checks passed. Release 1.1
+stays OPEN on its tool row, as before.
+

@@ -21,7 +21,7 @@ Release 1.7's routed layout (m17-1, made by `make release-1.7`). The SRAM row li
 
 ## Targets and results
 
-Figures are at SS unless marked, and the runs are listed in `runs/README.rst`. Each release's figures come from the layout of the commit in the first row; release-9 rebuilt all seven byte for byte from a clean checkout of 8a793d2 in 97 minutes and signed them off, and release 1.6's figures come from m16-1 and m16-2 on the layout of cc49f3e.
+Figures are at SS unless marked, and the runs are listed in `runs/README.rst`. Each release's figures come from the layout of the commit in the first row; release-10 rebuilt all eight from a clean checkout of 7d8a659 in 111 minutes, releases 1.0.1 to 1.6 byte for byte, and signed them off, and release 1.7's figures come from m17-1 and m17-2 on the layout of 401ea79.
 
 | target | limit | 1.0.1 | 1.1 | 1.2 | 1.3 | 1.4 | 1.5 | 1.6 | 1.7 | runs |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -37,11 +37,11 @@ Figures are at SS unless marked, and the runs are listed in `runs/README.rst`. E
 | DRC, LVS | clean | pass | pass | pass | pass | pass | pass | pass | pass | full-4, eco-full, grade-full-3, lp-full-2, eco14-2, compact-3, m16-2, m17-2 |
 | coverage lines, branches; mutants | 90%, 90%; 85%, 70% | 100%, 100%; 100%, 90% | the same | the same | 100%, 100%; 96.7%, 90% | as 1.3 | 100%, 100%; 96.7%, 90% | 100%, 100%; 96.7%, 90% | as 1.6 | full-4, eco-full, grade-full-3, lp-cov-2, lp-full-2, eco14-2, compact-3, m16-2, m17-2 |
 | Liberty against extracted port slacks; abutment setup, hold at FF | within 10 ps; met | 8.4 ps; +447.3, +88.1 ps | 8.5 ps; the same | 5.1 ps; +325.5, +84.6 ps | 7.6 ps; +399.5, +100.2 ps | as 1.3 | 5.2 ps; +477.7, +86.4 ps | within 10 ps; +479.0, +82.6 ps | 4.0 ps; +375.7, +88.9 ps | release-2, own-4, eco-own, grade-own-4, lp-own-2, lp-eco-own-2, compact-own-1, m16-own-1, m17-own-2 |
-| verdict | SIGNOFF PASS | PASS (29) | OPEN (rtl) | PASS (30) | PASS (30) | PASS (31) | PASS (30) | PASS (30) | PASS (29) | release-9, m17-2 |
+| verdict | SIGNOFF PASS | PASS (29) | OPEN (rtl) | PASS (30) | PASS (30) | PASS (31) | PASS (30) | PASS (30) | PASS (30) | release-10 |
 
 ## Sign-off status
 
-Releases 1.0.1 and 1.2 to 1.7 are signed off (1.4 to 1.6 with the release bars, 1.7 by m17-2); release 1.1 is not (verdict row). Open items:
+Releases 1.0.1 and 1.2 to 1.7 are signed off (1.4 to 1.7 with the release bars); release 1.1 is not (verdict row). Open items:
 
 - Releases 1.6 and 1.7: the locked bench never fills the output FIFO past 8 of its 16 entries and misses a FIFO depth fault, which `check-transform-stall` catches.
 - Release 1.7: the bench holds `scan_en` low, so the macro gates' shift term is checked by `check-macro-gates` on the RTL wrappers and by the power-mode check on the netlist, not by the bench or the equivalence proof. A fill-flag slip that only costs a cycle is caught by an RTL assertion alone.
@@ -84,7 +84,7 @@ make paths pictures      # worst paths, specification pictures
 
 Release 1.0.1 is what `rtl/`, `tb/`, `constraints/` and `flow/` build. The other releases add `eco/`, `grade/`, `lowpower/`, `compact/`, `m16/`, `m16_1100/` and `designs/`, and `signoff/` holds the configuration of each release with the locked limits.
 
-`make ci` runs the sign-off command's lock, design and bench checks on every release, with coverage and mutants on 1.0.1. For 1.0.1, the grade, the low-power base, the two derivatives and release 1.7 it runs the flow through placement with its checks, equivalence of the last netlist and the command's early run. It then routes 1.3, makes 1.4 on it and proves 1.4's netlist equal to its RTL. It also checks the pins of 1.6 and 1.7 against 1.3's floorplan. Coverage and mutants of 1.1 to 1.7, the final netlists' equivalence of 1.5 to 1.7 and every routed check run only in `make signoff`, to keep CI near 20 minutes. On a clean checkout of 0a0272c with an empty home folder it took 7 minutes, 30 passed and 0 failed (ci-6).
+`make ci` runs the sign-off command's lock, design and bench checks on every release, with coverage and mutants on 1.0.1. For 1.0.1, the grade, the low-power base, the two derivatives and release 1.7 it runs the flow through placement with its checks, equivalence of the last netlist and the command's early run. It then routes 1.3, makes 1.4 on it and proves 1.4's netlist equal to its RTL. It also checks the pins of 1.6 and 1.7 against 1.3's floorplan. Coverage and mutants of 1.1 to 1.7, the final netlists' equivalence of 1.5 to 1.7 and every routed check run only in `make signoff`, to keep CI near 20 minutes. On a clean checkout of 7d8a659 with an empty home folder it took 7 minutes, 36 passed and 0 failed (ci-8).
 
 ## Documents
 
