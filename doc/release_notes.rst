@@ -56,7 +56,7 @@ against 72 mW, IR 0.54% and 0.78%, idle 2.67 mW and shift 8.17 mW, and
 every sign-off check but the record and faults passed (m17-1-signoff).
 m17-2, on the layout rebuilt from the committed flow, recorded the
 release's row and ended in SIGNOFF PASS (29 checks, faults 6 of 6). DRC with
-the default draw and seeds 1 to 3 covered 143 of the 266 windows outside
+the default draw and seeds 1 to 6 covered 179 of the 266 windows outside
 the notch with no judged marker; the rest of the die was not checked.
 release-10, ``make signoff`` of all eight releases from a clean checkout of
 7d8a659 beside the locked files, rebuilt releases 1.0.1 to 1.6 byte for

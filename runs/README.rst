@@ -900,6 +900,15 @@ that decided something.
      - 3 edges, 1 track each
      - 0
      - 9,562
+   * - m17-drc-4 to -6
+     - layout of m17-1, after release-10
+     - --only drc with seeds 4, 5 and 6: 0 judged markers each; with the seven draws 179 of the 266 windows outside the notch
+     - not timed
+     - not timed
+     - not timed
+     - 3 edges, 1 track each
+     - 0
+     - 9,562
    * - eco-rtl-retry-2
      - layout of release 1.1 rebuilt at 092a8f4
      - the sign-off rtl check of release 1.1 again (--only rtl, sign-off command 1.6d): still 128 of 8,071 paired registers reported different, so the tool row stays

@@ -235,10 +235,10 @@ plan's 0.44% and 0.70%. The bench gave 11,115 and 1,665 cycles, release
 m17-2, on the same layout rebuilt from commit 401ea79 (the same DEF),
 recorded the release's row with ``--record`` and ended in SIGNOFF PASS with
 29 checks passed, faults 6 of 6, in 18 minutes on eight threads. DRC with
-the default draw and seeds 1 to 3 (m17-drc-1 to -3) found no judged marker,
-and the four draws covered 143 distinct windows of 10 um, by our count of
-the window centres in the draws' layouts (54% of the 266 windows outside
-the notch). The rest of the die was not checked by the deck.
+the default draw and seeds 1 to 6 (m17-drc-1 to -6) found no judged marker,
+and the seven draws covered 179 distinct windows of 10 um, by our count of
+the window centres in the draws' layouts (67% of the 266 windows outside
+the notch; 143 after the first four). The rest of the die was not checked by the deck.
 
 The checks of our own on the views of m17-1 (m17-own-2, after the SDC fix)
 all passed: both reset checks, eight chains of 1,336 to 1,337 flops, clock
