@@ -52,8 +52,8 @@ reference model.
      - Level words are stored by column, but the stream is raster, so one
        read per beat sends the levels transposed.
      - low
-     - The result unit reads four level words per beat, about 1,290 cycles
-       per 32x32 packet, which the schedule allows.
+     - The result unit reads four level words per beat, 1,348 cycles
+       per 32x32 packet (run packet-1), which the schedule allows.
      - every run, each result beat checked
    * - R5
      - At 12 multiply-accumulators, groups of three outputs do not divide 4,
@@ -130,7 +130,7 @@ reference model.
        result stream still uses. 32x32 unit A is in half 0, its last residual
        read frees the half, and 16x16 unit C's header arrives about 20 cycles
        later and overwrites A's id, size, QP and lambda while A's
-       1,290-cycle packet streams.
+       1,348-cycle packet streams.
      - high
      - The half is freed only after the final J is decided and the result
        unit has copied the id, mode, size and J into its own registers.

@@ -156,8 +156,9 @@ Resets
 ``core_rst_n`` is active low and asynchronous at the pin. It must be held low
 for at least three ``core_clk`` cycles with the clock running, because every
 flop resets synchronously. The internal core reset follows within three
-cycles and stays asserted for at least 16 cycles after the release has been
-synchronized. ``ahb_hresetn`` is the AHB-Lite reset, asserted and released
+cycles and stays asserted for 16 cycles after the release has been
+synchronized, so beats pass again from the 19th or 20th core edge after the
+pin rises. ``ahb_hresetn`` is the AHB-Lite reset, asserted and released
 synchronously to ``fabric_clk``, which must run during it.
 
 The two resets are independent and may come in either order. A fabric reset
@@ -647,7 +648,7 @@ What is the same
 
 * Ports, their edges, order, layers and shapes, and the pitches of each
   edge. North and south feed pins have the same x offsets within a copy.
-* Port budgets, the two-cycle feed latency and the abutment of two copies.
+* Port budgets, the one-cycle feed latency and the abutment of two copies.
 * Clocks, resets, registers, the ID (0x5E67_0003) and the results.
 * The M9 supply straps at a pitch of 21.6 um from the west edge, so the
   straps of abutted copies meet.
@@ -717,7 +718,7 @@ Eight lanes at these intervals load the feed bus to about 31% with 16x16
 units (65 beats per 1,665 cycles a lane) and 18.5% with 32x32 units (257
 beats per 11,115 cycles), against 18% and 9.5% at 8. From a credit the sender has 2W cycles to
 deliver the next unit before the lane waits for it: 8,192 cycles for 32x32
-units and 1,024 for 16x16, half the time at 8. The bus, its protocol and the two-cycle feed latency
+units and 1,024 for 16x16, half the time at 8. The bus, its protocol and the one-cycle feed latency
 are unchanged.
 
 Supply
@@ -783,7 +784,7 @@ Unit times at the bins' clocks (the locked bench's intervals):
 
 In cycles the feed bus carries release 1.6's load, about 31% with 16x16
 units and 18.5% with 32x32 units for eight lanes, and the sender has the
-same 2W cycles from a credit. The bus, its protocol, the two-cycle feed
+same 2W cycles from a credit. The bus, its protocol, the one-cycle feed
 latency and the port budgets in picoseconds (see The 1.1 GHz grade) are
 unchanged, so two copies abut with the feed path met at SS and FF at 909 ps
 (run m17-own-2).

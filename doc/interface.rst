@@ -245,9 +245,12 @@ credits.
 
 When a header arrives, it takes a free half whose credited bit is set (half 0
 if both qualify), makes it busy and clears its credited bit. A half is freed
-when its unit is finished. For a malformed unit that is when it ends, and for
-a good unit it is after the final J is decided and the result unit has taken
-the unit id, mode, size and J for its packet.
+when its unit is finished. For a malformed unit that is when the lane samples
+its final beat on ``feed_in_*``. A good unit's half is freed one cycle after
+the result unit forms its header beat, which follows the final J and the
+result unit's copy of the unit id, mode, size and J. While CONFIG.enable is
+1, a freed half's credit is sent within three core cycles of the event that
+frees it.
 
 The sender sends a unit to a lane only against a credit from that lane, and
 its count of credits resets to zero together with the lane's core reset.
@@ -285,14 +288,24 @@ Requests that meet
        disable and enable with nothing in flight sends no credit.
    * - CONFIG.lane_id is written while a unit of this lane is arriving
      - The unit keeps the id it started with to the end. Tags are matched
-       against the new id from the next header on.
+       against the new id from the next header on: a header sampled on
+       ``feed_in_*`` at the core edge at which the write takes effect, or
+       earlier, is matched against the old id, and one sampled later against
+       the new id. Before the write, the sender stops sending headers to the
+       lane and waits until the last one has reached it. After the write
+       completes, the sender sends under the new id, also against the
+       credits that it already holds. A header with the old id that arrives
+       after the write has taken effect is another lane's, and the credit
+       spent on it is lost. A header still on its way down the column when
+       the write takes effect arrives later, since a beat reaches copy k of
+       the column k cycles after the top copy.
    * - CONFIG.lane_id is written while units are in flight or packets wait
        to be sent (release 1.1)
      - A packet carries the id that CONFIG.lane_id holds when its header
        beat is formed, as described under Result stream.
    * - two lanes are given the same lane id
      - Both take the same units and both send credits and results. Lane ids
-       are written once after reset, distinct, before enable is set.
+       must be distinct.
 
 Example: both halves are credited, and the sender sends unit A, which takes
 half 0. Software clears CONFIG.enable. A finishes and half 0 becomes free,
@@ -338,7 +351,8 @@ the old id, while a header already formed keeps the old id. Packets carry the
 old id up to some packet and the new id from the next one on, never a mix.
 Software that wants every packet to carry the tag that its unit was sent
 with changes the lane id only while the lane is idle, with STATUS bits [1:0]
-and [4] all 0.
+and [4] all 0, and holds off the sender as the lane-id row of Requests that
+meet gives.
 Receivers that merge the eight lanes' streams use the field to tell the
 packets apart.
 
@@ -412,10 +426,11 @@ two-flop synchronizer, and the register file takes the access on the third
 core edge after the request and writes or reads the register on the fourth.
 The acknowledge rises on the fifth core edge. It passes a two-flop
 synchronizer on the fabric side, and ``ahb_hreadyout`` rises one fabric edge
-later. Because the fifth core edge comes 4 to 5 ns after the request, the
-acknowledge is taken by the second fabric edge after the request, and an
-access has 5 wait states. Counting the fabric edges of the data phase from 1,
-the request rises at edge 1, the acknowledge is taken at edge 3 and seen at
+later. Because the fifth core edge comes 4 to 5 core periods after the
+request (4 to 5 ns at 1.0 ns, 3.6 to 4.5 ns at 909 ps), the acknowledge is
+taken by the second fabric edge after the request, and an access has 5 wait
+states. Counting the fabric edges of the data phase from 1, the request
+rises at edge 1, the acknowledge is taken at edge 3 and seen at
 edge 4, ``ahb_hreadyout`` rises at edge 5, and the master samples it high at
 edge 6. Since the clocks are asynchronous, a core edge can meet a fabric
 edge, and an acknowledge that changes in the synchronizer's setup and hold
@@ -451,8 +466,8 @@ For example, a write issued in the cycle after the previous access completed
 After a fabric reset the first access waits for the acknowledge in the same
 way, so an access in the first cycle after the reset gets 7 to 11.
 
-The bounds hold for the 1.0 ns core period and the 2.5 ns fabric period. An
-ERROR response takes the two cycles given above.
+The bounds hold for the 2.5 ns fabric period with a core period of 1.0 ns or
+909 ps. An ERROR response takes the two cycles given above.
 
 Register map
 ------------
@@ -555,10 +570,12 @@ Clearing the counters
 A core reset clears all three counters. In the array a lane's core is never
 reset alone, because that would cut the feed beats passing to the lanes below
 it, so from release 1.4 software can clear MALFORMED and DROPPED by writing
-any value to them. The write takes effect at the core edge on which the
-register access is taken (see Wait states), and a read that follows it
-returns 0 unless an event has come in between. When the clear and an
-increment fall on the same core edge, the clear wins and the counter reads 0
+any value to them. The write takes effect on the fourth core edge after the
+request, on which the register is written (see Wait states), and a read that
+follows it returns 0 unless an event has come in between. MALFORMED and
+DROPPED count on the second core edge after the edge that samples the beat
+on ``feed_in_*`` that ends or drops the unit. When the clear and an increment
+fall on the same core edge, the clear wins and the counter reads 0
 afterwards, so an event on that edge is not counted. A counter that has
 saturated at 0xFFFF counts again from 0 after a clear. UNITS_DONE stays read
 only, because it wraps and software takes differences of it; a write to it
@@ -620,32 +637,40 @@ that half at the fifth core edge after the request, the edge at which the
 acknowledge rises (see Wait states). The write completes five fabric cycles
 after its request, or six when the acknowledge is taken late, so the first
 credit rises a fixed time before the fabric edge at which the write
-completes:
+completes. With Tf the fabric and Tc the core period:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 26 20 20
 
    * - case
      - first ``feed_credit`` rise before the write completes
+     - Tc = 1.0 ns
+     - Tc = 909 ps
    * - acknowledge taken by the second fabric edge
+     - 5 Tf - 5 Tc to 5 Tf - 4 Tc
      - 7.5 to 8.5 ns
+     - 7.95 to 8.86 ns
    * - acknowledge taken one fabric cycle late
+     - 6 Tf - 5 Tc to 6 Tf - 4 Tc
      - 10 to 11 ns
+     - 10.45 to 11.36 ns
 
-Each window holds exactly one core edge. For example, a lane enabled after
-reset with both halves free sends its first credit about 8 ns, or 8 core
-cycles, before the slave answers the write, and the second one in the next
-cycle. No credit comes earlier, and none is sent at that edge when
+Each window holds exactly one core edge. For example, a lane at 1.0 ns
+enabled after reset with both halves free sends its first credit about 8 ns,
+or 8 core cycles, before the slave answers the write, and the second one in
+the next cycle. No credit comes earlier, and none is sent at that edge when
 CONFIG.enable was already set or no half is free and uncredited.
 
 QUANT_OFFSET, ESCAPE, CBF_COST and RATE_TABLE are copied into the half's
 unit context when a header takes the half, so a write during a unit takes
-effect from the next header on and never changes a unit in progress. When a
-write completes in the same core cycle in which a header is taken, whether
-that unit gets the old or the new value is free. A read of a counter or of
-STATUS in the cycle in which it changes returns either the old or the new
-value.
+effect from the next header on and never changes a unit in progress. A
+header is taken on the core edge after the one that samples it on
+``feed_in_*``, the edge at which its half turns busy. A write that takes
+effect on that edge (the fourth core edge after its request, see Wait
+states) may give the unit either value. An earlier write gives the new value
+and a later one the old. A read of a counter or of STATUS in the cycle in
+which it changes returns either the old or the new value.
 
 Reset
 =====
@@ -658,11 +683,15 @@ Core domain
 
 ``core_rst_n`` is asynchronous at the pin and must be held low for at least
 three ``core_clk`` cycles. The internal core reset is asserted within three
-cycles and held for at least 16 core cycles after the pin's release has been
-synchronized. With ``test_mode`` = 1 the internal reset is released one
-cycle after the synchronized pin, without the 16-cycle stretch.
+cycles and held for 16 core cycles after the pin's release has been
+synchronized. The lane takes and passes beats again from the 19th core edge
+after the pin rises, or the 20th if the synchronizer takes the rise a cycle
+late. With ``test_mode`` = 1 the internal reset is released one cycle after
+the synchronized pin, without the 16-cycle stretch, and beats pass again
+from the 4th core edge after the rise, or the 5th.
 
-While the core domain is in reset:
+While the core domain is in reset, from the fourth core edge after the pin
+falls, or the fifth if the synchronizer takes the fall a cycle late:
 
 * ``feed_out_*`` are 0, and feed beats that arrive are neither kept nor
   passed on;
@@ -694,6 +723,7 @@ Fabric domain
 ``fabric_clk``. It resets only the fabric side of the bridge. While it is
 low, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and no transfer is accepted.
 The core domain runs on, its registers keep their values and units continue.
+``fabric_clk`` may stop while no access is in progress.
 
 An access caught in its data phase by a fabric reset is abandoned on the bus.
 A read has no side effect. A write is performed once or not at all,
@@ -714,8 +744,8 @@ First access after a reset
        acknowledge from the core low for three cycles, then performs the
        access and answers OKAY.
    * - core reset
-     - The bridge sees the end of the core reset a few cycles after the
-       internal release. Until then each access gets ERROR and is not
+     - The bridge sees the end of the core reset within four fabric cycles
+       after the internal release. Until then each access gets ERROR and is not
        performed. From the first access answered with OKAY on, every access
        is performed and answered with OKAY until the next reset.
 

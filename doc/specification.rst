@@ -488,9 +488,10 @@ Result unit
 On a request from the sequencer the result unit copies the unit id, mode,
 size, J and the two buffer indices into its own registers. It then streams
 the header, the levels and the reconstruction. Level words are stored by
-column, so each raster beat of four levels needs four level words. A 32x32
-packet takes about 1,290 cycles and a 16x16 packet about 330 with
-``result_ready`` held high.
+column, so each raster beat of four levels needs four level words. With
+``result_ready`` held high, a 32x32 packet takes 1,348 cycles and a 16x16
+packet 340, from the header beat's transfer to the last beat's, both
+included, at 4, 8 and 16 multiply-accumulators (run packet-1).
 
 From release 1.1 the header also carries the lane id in bits [21:19]. The
 result unit takes it straight from CONFIG.lane_id in the cycle that it pushes
@@ -645,7 +646,7 @@ registers see the reset too.
 
 ``core_rst_n`` is asynchronous at the pin and passes through
 ``segura_reset_sync``, which asserts the internal reset within three cycles
-and holds it for at least 16 core cycles after the synchronized release. A
+and holds it for 16 core cycles after the synchronized release. A
 core reset alone drops every unit in flight, clears the feedthrough register
 and the result stream, and returns the registers to their reset values. The
 internal reset also crosses to the bridge, which then answers every access
@@ -854,8 +855,8 @@ per transform. The 16x16 figure is the one to watch.
 
 The next unit's candidate 2 needs the level buffer that the previous result
 packet holds, so the packet must finish within one whole-block pass of its
-decision. That leaves 8,192 - 1,290 = 6,902 cycles for 32x32 and
-1,024 - 330 = 694 cycles for 16x16 of tolerance to ``result_ready`` low
+decision. That leaves 8,192 - 1,348 = 6,844 cycles for 32x32 and
+1,024 - 340 = 684 cycles for 16x16 of tolerance to ``result_ready`` low
 before throughput drops.
 
 Each lane uses a share of the common feed bus of 65 beats per 2,688 cycles
