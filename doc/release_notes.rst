@@ -780,7 +780,8 @@ registers and flagged registers that the edit does not touch, while the
 same netlist passes with another draw. Release 1.1 is therefore not signed
 off by the command, and the equivalence proof of ``make eco-equivalence``
 stands in for that one check. The check was tried again with the sign-off
-command 1.6d (eco-rtl-retry and release-4) and is open as before.
+command 1.6d (eco-rtl-retry, release-4, eco-rtl-retry-2 and
+eco-rtl-retry-3) and is open as before.
 
 The check's ``points.txt`` shows the cause. The released netlist names the
 bits of the engines' accumulator and product arrays by element, while the

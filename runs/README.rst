@@ -945,6 +945,24 @@ that decided something.
      - 0
      - 0
      - 7,525, 7,525, 7,616, 7,679, 7,679, 7,604, 9,592, 9,562
+   * - eco-rtl-retry-3
+     - layout of release 1.1 rebuilt at 81f82be (DEF d7f90f7b byte for byte)
+     - the sign-off rtl check of release 1.1 again (--only rtl, sign-off command 1.6d, 12 minutes): still 128 of 8,071 paired registers reported different, so the tool row stays
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
+   * - packet-1
+     - RTL and patched copies at 81f82be
+     - the bench's workload run in the simulator with a monitor beside it (not kept) that counts core edges from a packet's header transfer to its last transfer, both included, with result_ready high: 1,348 cycles for each 32x32 packet and 340 for each 16x16, the same at 8 (rtl), 16 (release 1.7's copy at 909 ps) and 4 (release 1.4's copy with the top's parameter set to 4) multiply-accumulators; the bench passed in all three
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not measured
 
 Records: ``route_first.rst`` (route-1 to route-6), ``crossings.rst``
 (logic-1), ``signoff_first.rst`` (full-1), ``signoff_pass.rst`` (full-2),

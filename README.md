@@ -45,7 +45,7 @@ Releases 1.0.1 and 1.2 to 1.7 are signed off (1.4 to 1.7 with the release bars);
 
 - Releases 1.6 and 1.7: the locked bench never fills the output FIFO past 8 of its 16 entries and misses a FIFO depth fault, which `check-transform-stall` catches.
 - Release 1.7: the bench holds `scan_en` low, so the macro gates' shift term is checked by `check-macro-gates` on the RTL wrappers and by the power-mode check on the netlist, not by the bench or the equivalence proof. A fill-flag slip that only costs a cycle is caught by an RTL assertion alone.
-- Release 1.1: the rtl check stays open on its `tool:` row in `tb/pending`, and the proof of `make eco-equivalence` stands in for it.
+- Release 1.1: the rtl check stays open on its `tool:` row in `tb/pending`, and the proof of `make eco-equivalence` stands in for it (tried again with the sign-off command 1.6d in eco-rtl-retry-3).
 - DRC ran only on the 10 um windows that the sign-off command draws, and found no marker. The draws covered 148 of the 266 windows for 1.0.1, 119 for 1.2, 133 for 1.3, 114 for 1.4 (one of the four that hold its changed shapes), 137 for 1.6 and 179 for 1.7, and 1.1 ran the default draw only. The rest of the die was not checked.
 - Power, IR drop and the macro paths rest on the kit's typical-only SRAM and regfile views, so they are estimates.
 - The bench simulates one lane, so the second lane of release 1.1's lane id run is feed traffic only.
